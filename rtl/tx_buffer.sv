@@ -1,11 +1,13 @@
 // Transmit VC buffer. Halfwords from hin_port are packed into words and
 // written, after a header word, into the VC's circular region of the four TX
 // SRAMs, and a packet counts as complete after its last word. For each VC we
-// fetch the head packet's header word from the SRAM to offer its length to the
-// scheduler, and a granted packet is streamed to dll_tx through a short output
-// FIFO that absorbs the SRAM read latency. Its space is freed when the last
-// word leaves. The grant, the end of a packet and the release are registered
-// before they reach the per-VC counts, so those take effect one cycle late.
+// hold the header words of the head packet and of the packet behind it, read
+// back from the SRAM, so a VC with packets waiting is offered again with its
+// next length as soon as a grant is taken. A granted packet is streamed to
+// dll_tx through a short output FIFO that absorbs the SRAM read latency. Its
+// space is freed when the last word leaves. The grant, the end of a packet and
+// the release are registered before they reach the per-VC counts, so those
+// take effect one cycle late.
 module tx_buffer #(
   parameter int VC_COUNT = 8
 ) (
@@ -56,8 +58,9 @@ module tx_buffer #(
   logic [8:0]  head [16];
   logic [9:0]  free_words [16];
   logic [5:0]  header_length [16];
-  logic [15:0] header_valid;
-  logic [15:0] packets_waiting;
+  logic [8:0]  fetch_address [16];
+  logic [15:0] head_wanted;
+  logic [15:0] next_wanted;
 
   // Input register
   logic        in_valid;
@@ -402,6 +405,7 @@ module tx_buffer #(
   end
 
   // Header fetch, one at a time on each SRAM
+  // A missing head header goes ahead of a header fetched in advance.
   logic [3:0]       read_enable;
   logic [4*9-1:0]   read_address;
   logic [4*32-1:0]  sram_data;
@@ -415,7 +419,13 @@ module tx_buffer #(
       fetch_issue[k] = 1'b0;
       fetch_vc[k] = 4'(k);
       for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-        if (packets_waiting[4 * slot + k] && !header_valid[4 * slot + k]) begin
+        if (next_wanted[4 * slot + k]) begin
+          fetch_issue[k] = 1'b1;
+          fetch_vc[k] = 4'(4 * slot + k);
+        end
+      end
+      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+        if (head_wanted[4 * slot + k]) begin
           fetch_issue[k] = 1'b1;
           fetch_vc[k] = 4'(4 * slot + k);
         end
@@ -425,7 +435,7 @@ module tx_buffer #(
       end
 
       read_enable[k] = fetch_issue[k] || (stream_issue && stream_vc[1:0] == 2'(k));
-      read_address[9*k +: 9] = fetch_issue[k] ? head[fetch_vc[k]] : stream_address;
+      read_address[9*k +: 9] = fetch_issue[k] ? fetch_address[fetch_vc[k]] : stream_address;
     end
   end
 
@@ -550,8 +560,9 @@ module tx_buffer #(
     assign head[v] = '0;
     assign free_words[v] = '0;
     assign header_length[v] = '0;
-    assign header_valid[v] = 1'b0;
-    assign packets_waiting[v] = 1'b0;
+    assign fetch_address[v] = '0;
+    assign head_wanted[v] = 1'b0;
+    assign next_wanted[v] = 1'b0;
   end
 
   for (genvar v = 0; v < VC_COUNT; v++) begin : g_vc
@@ -560,12 +571,18 @@ module tx_buffer #(
     logic       completed;
     logic       started;
     logic       released;
+    logic       fetched;
+    logic [5:0] fetched_length;
     logic [8:0] tail_q;
     logic [8:0] head_q;
     logic [9:0] free_q;
     logic [8:0] count_q;
     logic [5:0] length_q;
     logic       length_valid_q;
+    logic [5:0] next_length_q;
+    logic       next_valid_q;
+    logic [8:0] fetch_q;
+    logic       fetch_clk;
     logic       tail_clk;
     logic       head_clk;
     logic       free_clk;
@@ -635,16 +652,43 @@ module tx_buffer #(
       end
     end
 
-    // Head header, fetched from the SRAM
+    // Head and next headers, fetched from the SRAM
+    // A fetch that returns as its head is started was issued for the next
+    // header, which is then the new head.
+    assign fetched = fetch_valid[1][v % 4] && fetch_slot_vc[1][v % 4] == VC;
+    assign fetched_length = pin_data[v % 4][5:0];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         length_q <= '0;
         length_valid_q <= 1'b0;
+        next_length_q <= '0;
+        next_valid_q <= 1'b0;
       end else if (started) begin
-        length_valid_q <= 1'b0;
-      end else if (fetch_valid[1][v % 4] && fetch_slot_vc[1][v % 4] == VC) begin
-        length_q <= pin_data[v % 4][5:0];
+        length_q <= fetched ? fetched_length : next_length_q;
+        length_valid_q <= fetched || next_valid_q;
+        next_valid_q <= 1'b0;
+      end else if (fetched && length_valid_q) begin
+        next_length_q <= fetched_length;
+        next_valid_q <= 1'b1;
+      end else if (fetched) begin
+        length_q <= fetched_length;
         length_valid_q <= 1'b1;
+      end
+    end
+
+    clock_gate u_fetch_gate (
+      .clk(clk),
+      .enable(fetched),
+      .test_enable(scan_en),
+      .gated_clk(fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetch_q <= region_base(VC[3:2]);
+      end else begin
+        fetch_q <= advance(fetch_q, VC[3:2], 7'(fetched_length) + 7'd2);
       end
     end
 
@@ -652,13 +696,14 @@ module tx_buffer #(
     assign head[v] = head_q;
     assign free_words[v] = free_q;
     assign header_length[v] = length_q;
-    assign header_valid[v] = length_valid_q;
-    assign packets_waiting[v] = count_q != '0;
+    assign fetch_address[v] = fetch_q;
+    assign head_wanted[v] = !length_valid_q && count_q != '0;
+    assign next_wanted[v] = length_valid_q && !next_valid_q && count_q > 9'd1;
     // A packet is offered while its header is held, even while the packet
     // before it streams, because dll_tx takes a grant only at a frame
-    // boundary, two cycles or more after the stream's last word. The header
-    // is dropped the cycle after read_start, and qos_scheduler masks the
-    // taken VC itself in that cycle.
+    // boundary, two cycles or more after the stream's last word. The next
+    // header takes the head's place the cycle after read_start, and
+    // qos_scheduler masks the taken VC itself in that cycle.
     assign packet_ready[v] = length_valid_q;
     assign packet_length[6*v +: 6] = length_q;
   end
