@@ -1087,7 +1087,7 @@ module spfi_tb;
                               level_frames[0], level_frames[1]));
     end
 
-    // Reserved bandwidth account. VC 3 (priority 0) is given 128 words per 256 once its TX region is full
+    // Reserved bandwidth account. VC 3 (priority 0) is given 64 words per 256 once its TX region is full
     // and a priority 15 VC is kept busy. Its account then starts below zero, and from its first frame on
     // each of its one-word frames costs 3 * 256 and the account grows by 32 a core cycle, so between its
     // frames i and j, T core cycles apart, 32 T - 768 (j - i) stays within about a frame's cost of zero.
