@@ -1125,6 +1125,36 @@ module spfi_tb;
       for (int vc = 0; vc < VC_COUNT; vc++)
         spi_write(REG_VC_CONFIG + 8'(4 * vc), 32'h0);
     end
+
+    // Round robin over one level. VC 0 and VC 3 stay idle, because their accounts may still be
+    // positive from the reservations above, which would let them in out of turn.
+    begin
+      int members [$];
+      int frames;
+      for (int vc = 1; vc < VC_COUNT; vc++)
+        if (vc != 3)
+          members.push_back(vc);
+      phy_ready_request = 1'b0;
+      foreach (members[m])
+        queue_packets(UPSTREAM, members[m], 3, 4, 4);
+      #6000;
+      log_start = far.received_vc_log.size();
+      phy_ready_request = 1'b1;
+      wait_drained("round robin", 60);
+      frames = far.received_vc_log.size() - log_start;
+      if (frames != 3 * members.size())
+        bench_error($sformatf("round robin: %0d frames received, %0d sent", frames, 3 * members.size()));
+      for (int i = log_start + 1; i < far.received_vc_log.size(); i++) begin
+        int previous = far.received_vc_log[i - 1];
+        int expected = members[0];
+        foreach (members[m])
+          if (members[m] == previous && m + 1 < members.size())
+            expected = members[m + 1];
+        if (far.received_vc_log[i] != expected)
+          bench_error($sformatf("round robin: VC %0d followed VC %0d, where VC %0d was next in turn",
+                                far.received_vc_log[i], previous, expected));
+      end
+    end
   endtask
 
   task automatic test_lane_restart();
