@@ -22,8 +22,8 @@ REWRITES = [
     ("rtl/async_fifo.sv", r"assign entry_data\[entry\] = entry_reg;",
      "localparam int INDEX = entry;\n    assign entry_data[INDEX] = entry_reg;",
      "a genvar that a port expression of the same block compares is refused as an index"),
-    ("rtl/tx_buffer.sv", r"pack_state <= header_good \? PACK_PAYLOAD : PACK_DROP;",
-     "pack_state <= pack_state_t'(header_good ? PACK_PAYLOAD : PACK_DROP);",
+    ("rtl/tx_buffer.sv", r"pack_state <= header_good \? PACK_CHECK : PACK_DROP;",
+     "pack_state <= pack_state_t'(header_good ? PACK_CHECK : PACK_DROP);",
      "an enum takes a conditional of its own values only through a cast"),
     ("rtl/dll_rx.sv", r"assign head_kind = head\[37\] \? WORD_BAD : word_kind_t'\(head\[36:34\]\);",
      "assign head_kind = word_kind_t'(head[37] ? WORD_BAD : head[36:34]);",
@@ -36,6 +36,15 @@ REWRITES = [
      "for (int k = 0; k < 4; k++) fetch_slot_vc[0][k] <= fetch_vc[k];", "no assignment of a whole unpacked array"),
     ("rtl/rx_buffer.sv", r"fetch_slot_vc\[1\] <= fetch_slot_vc\[0\];",
      "for (int k = 0; k < 4; k++) fetch_slot_vc[1][k] <= fetch_slot_vc[0][k];", "no assignment of a whole unpacked array"),
+    ("rtl/qos_scheduler.sv",
+     r"leaf\[index\] = '\{valid: 1'b0, key: '0, vc: 4'\(index\), length: '0\};\s*end\s*"
+     r"for \(int v = 0; v < VC_COUNT; v\+\+\) begin\s*leaf\[v\]\.valid = eligible_q\[v\];\s*"
+     r"leaf\[v\]\.key = \{within_q\[v\], vc_priority\[4\*v \+: 4\], rank_q\[v\]\};\s*"
+     r"leaf\[v\]\.length = length_q\[v\];",
+     "leaf[index] = {1'b0, {KEY_BITS{1'b0}}, index[3:0], 6'b0};\n    end\n"
+     "    for (int v = 0; v < VC_COUNT; v++) begin\n"
+     "      leaf[v] = {eligible_q[v], within_q[v], vc_priority[4*v +: 4], rank_q[v], v[3:0], length_q[v]};",
+     "no assignment pattern or member select on an unpacked array of structures"),
     ("rtl/spfi_chip.sv", r"output logic(\s+(?:\[15:0\]\s+)?(?:hin_ready|hout_clk|hout_data|hout_valid|spi_miso|irq)\b)",
      r"output wire\1", "a pad model's inout pin cannot drive a variable port"),
 ]
