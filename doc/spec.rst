@@ -36,6 +36,8 @@ Transmit direction, from the host input to the link:
      - The header halfword selects the VC. Halfwords are packed into 32-bit
        words and written, after one header word, into the VC's region of the
        four TX SRAMs. A packet is offered to the scheduler only when complete.
+       The header of the packet behind it is read ahead, so a VC with packets
+       waiting stays offered across a grant.
    * - ``qos_scheduler``
      - clk_core
      - Picks the next VC with a complete packet and enough far-end credit, by
