@@ -1,5 +1,5 @@
 #!/bin/bash
-# Project tests: reference model, bench and mutants, flow to placement, early
+# Project tests: reference model, bench, coverage and mutants, flow to placement, early
 # sign-off on the placed database, and the floorplan check.
 set -u
 cd "$(dirname "$0")/.."
@@ -23,7 +23,7 @@ step() {
 }
 
 step reference python3 -m pytest -q tests
-step function signoff run signoff/spfi_chip.toml --only lock,design,bench,mutants -j "${JOBS:-8}" --out build/test/function
+step function signoff run signoff/spfi_chip.toml --only lock,design,bench,coverage,mutants -j "${JOBS:-8}" --out build/test/function
 step flow make -C flow place
 step early signoff run signoff/spfi_chip.toml --early build/flow/3_place.odb --out build/test/early
 step floorplan make -C flow check

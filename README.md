@@ -75,7 +75,7 @@ in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the project's tests, as CI runs them: reference model, bench and mutants, flow through placement, early sign-off, floorplan check |
+| `make test` | the project's tests, as CI runs them: reference model, bench, coverage and mutants, flow through placement, early sign-off, floorplan check |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make -C flow synth floorplan scan pdn place cts grt route final gds` | one flow stage each, into build/flow |
