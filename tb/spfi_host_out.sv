@@ -14,6 +14,7 @@ module spfi_host_out (
   bit      hold = 1'b0;
   bit      reset_window = 1'b0;
   bit      check_stop = 1'b1;
+  bit      armed = 1'b0;
 
   // Statistics
   longint halfwords_taken = 0;
@@ -108,8 +109,9 @@ module spfi_host_out (
     end
   endfunction
 
+  // Nothing on hout is taken before the first reset has acted, because the chip may start in any state
   always @(posedge clock)
-    if (valid === 1'b1) begin
+    if (valid === 1'b1 && armed) begin
       if (low_episode) begin
         after_fall++;
         if (after_fall > most_after_fall)

@@ -111,6 +111,8 @@ module spfi_tb;
     #0.5;
     rst_n = 1'b0;
     spi_cs_n = 1'b1;
+    #1.0;
+    host_out.armed = 1'b1;
   end
 
   // Clocks, with host clocks at their own phases
