@@ -32,6 +32,7 @@ module spfi_tb;
   // Chip ports
   logic        clk_core = 1'b0;
   logic        rst_n = 1'b1;
+  logic        test_mode = 1'b0;
   logic        hin_clk = 1'b0;
   logic        hout_refclk = 1'b0;
   logic        spi_sclk = 1'b0;
@@ -57,7 +58,7 @@ module spfi_tb;
   spfi_chip dut (
     .clk_core     (clk_core),
     .rst_n        (rst_n),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .hin_clk      (hin_clk),
     .hin_data     (hin_data),
@@ -1023,6 +1024,56 @@ module spfi_tb;
     // Reserved bandwidth lets a low-priority VC in among a high-priority one
     spi_write(REG_VC_CONFIG + 8'd0, 32'h0000_8000);
     spi_write(REG_VC_CONFIG + 8'd4, 32'h0000_000F);
+
+    // A read in capture mode, then the functional mode again
+    capture_mode_read(REG_ID, CHIP_ID);
+    spi_expect(REG_ID, '1, CHIP_ID, "first access after capture mode");
+    wait_link_up("after capture mode");
+    host_out.reset_window = 1'b0;
+    queue_both(0, VC_COUNT - 1, per_vc(1), 1, 16);
+    wait_drained("after capture mode", 40);
+  endtask
+
+  // In capture mode (test_mode high, scan_en low) the SPI shift register runs on clk_core and
+  // only rst_n resets it, so a read is clocked by clk_core from the release of rst_n on
+  task automatic capture_mode_read(input logic [7:0] address, input logic [31:0] expected_value);
+    logic [23:0] head = {8'h03, address, 8'h00};
+    logic [31:0] value;
+    if (rst_n)
+      count_lost_frames();
+    rst_n = 1'b0;
+    host_in.abandon();
+    host_in.enable = 1'b0;
+    allow_loss_of_handed(UPSTREAM, LOSS_CHIP_RESET);
+    allow_loss_of_handed(DOWNSTREAM, LOSS_CHIP_RESET);
+    host_out.reset_window = 1'b1;
+    host_out.in_packet = 1'b0;
+    #50;
+    test_mode = 1'b1;
+    #100;
+
+    // Bits go out at falling edges and are taken at rising edges, as in mode 0
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    for (int i = 23; i >= 0; i--) begin
+      spi_mosi = head[i];
+      @(negedge clk_core);
+    end
+    spi_mosi = 1'b0;
+    for (int i = 31; i >= 0; i--)
+      @(posedge clk_core) value[i] = spi_miso;
+    if (value !== expected_value)
+      bench_error($sformatf("capture mode: register %02h read on clk_core gives %08h, expected %08h", address,
+                            value, expected_value));
+
+    // Back to the functional mode through rst_n
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    #50;
+    test_mode = 1'b0;
+    #150;
+    rst_n = 1'b1;
+    host_in.enable = 1'b1;
     phy_ready_request = 1'b0;
     queue_packets(UPSTREAM, 0, 3, 60, 60);
     queue_packets(UPSTREAM, 1, 3, 60, 60);
