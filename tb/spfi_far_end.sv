@@ -35,6 +35,7 @@ module spfi_far_end #(
   bit  restart_after_sof = 1'b0;
   bit  link_hold = 1'b0;
   int  link_release = 0;
+  realtime fct_refresh_limit_ns = 1024 * 8.333 + 16 * PHY_PERIOD_NS;
 
   // Faults on the way out (index 0, towards the chip) and on the way in (index 1)
   int     fault_kind [2] = '{-1, -1};
@@ -79,6 +80,8 @@ module spfi_far_end #(
   bit     ack_timed [256] = '{default: 1'b0};
 
   // Lane layer state
+  realtime fct_watch_start [VC_COUNT] = '{default: 0.0};
+  realtime longest_fct_gap_ns = 0.0;
   logic [9:0] out_history [4][HISTORY];
   logic [9:0] in_history [4][HISTORY];
   logic [9:0] lane_history [4][HISTORY];
@@ -332,6 +335,33 @@ module spfi_far_end #(
     if (vc >= VC_COUNT) begin
       bench_error($sformatf("far end: FCT for VC %0d", vc));
       return;
+  // Every VC's count must come again within 1024 core cycles while the link runs. Whatever stops
+  // the chip's FCTs or hides them from us starts every VC's interval again: a link that is not
+  // running, a lane restart at either end, and a word lost or damaged on its way.
+  function automatic void restart_fct_watch();
+    foreach (fct_watch_start[vc])
+      fct_watch_start[vc] = $realtime;
+  endfunction
+
+  function automatic void fct_interval(int vc);
+    if ($realtime - fct_watch_start[vc] > longest_fct_gap_ns)
+      longest_fct_gap_ns = $realtime - fct_watch_start[vc];
+    fct_watch_start[vc] = $realtime;
+  endfunction
+
+  function automatic void check_fct_refresh();
+    if (!aligned || link_state != STATE_RUN || !phy_ready_request) begin
+      restart_fct_watch();
+      return;
+    end
+    foreach (fct_watch_start[vc])
+      if ($realtime - fct_watch_start[vc] > fct_refresh_limit_ns) begin
+        bench_error($sformatf("far end: no FCT for VC %0d from the chip in %0.0f ns", vc,
+                              $realtime - fct_watch_start[vc]));
+        fct_watch_start[vc] = $realtime;
+      end
+  endfunction
+
     end
     if (fct_seen[vc] && 12'(count - last_fct_received[vc]) > 12'd2048)
       bench_error($sformatf("far end: FCT count of VC %0d went back from %0d to %0d",
@@ -340,6 +370,7 @@ module spfi_far_end #(
     fct_seen[vc] = 1'b1;
     last_fct_received[vc] = count;
     credit_count[vc] = count;
+    fct_interval(vc);
     grant = int'(12'(credit_count[vc] - credit_charged[vc]));
     if (grant > REGION_WORDS)
       bench_error($sformatf("far end: VC %0d was granted %0d words, more than its region", vc, grant));
@@ -387,12 +418,14 @@ module spfi_far_end #(
     if (!control_crc_good(word)) begin
       crc_errors++;
       if (kind == WORD_SOF && link_state == STATE_RUN) begin
+      restart_fct_watch();
         if (receive_mode == RECEIVE_ACCEPT)
           receive_mode = RECEIVE_IDLE;
         receive_mode = RECEIVE_SKIP;
         queue_nack();
       end
       return;
+      restart_fct_watch();
     end
     if ((kind == WORD_SOF && word[15:12] != 0) || ((kind == WORD_ACK || kind == WORD_NACK) && word[31:24] != 0)
         || (kind == WORD_RESTART && word[31:25] != 0))
@@ -405,6 +438,7 @@ module spfi_far_end #(
     end
     if (link_state == STATE_REQUEST || (link_state == STATE_ANSWER && own_request_open))
       return;
+      restart_fct_watch();
     if (link_state == STATE_ANSWER)
       enter_run();
     case (kind)
@@ -735,6 +769,10 @@ module spfi_far_end #(
 
   // Lane layer, transmit
 
+      // Alignment words closer than the traffic interval are the chip's start-up pattern
+      if (align_gap < 255)
+        restart_fct_watch();
+
   function automatic logic [39:0] send_word(logic [35:0] word);
     word_kind_t kind = word_kind(word);
     logic [39:0] symbols;
@@ -748,6 +786,7 @@ module spfi_far_end #(
         latest_lane = skew_out[lane];
     if (kind == WORD_RESTART)
       last_restart_drive_time = $realtime + PHY_PERIOD_NS * (1 + latest_lane) + PHY_OUTPUT_DELAY_NS;
+      restart_fct_watch();
     if (kind == WORD_EOF) begin
       last_eof_drive_time = $realtime + PHY_PERIOD_NS * (1 + latest_lane) + PHY_OUTPUT_DELAY_NS;
       eof_drive_time[frame_seq] = last_eof_drive_time;
@@ -756,6 +795,7 @@ module spfi_far_end #(
     // A NACK turns into an ACK only from negative disparity, so wait for one
     if (faulty && fault == FAULT_NACK_TO_ACK && out_disparity[0]) begin
       faulty = 1'b0;
+      restart_fct_watch();
       fault_count[0]++;
     end
     if (kind == WORD_EOF && damage_out_resend > 0 && frame_is_resend && frame_seq != resend_first) begin
@@ -869,6 +909,7 @@ module spfi_far_end #(
     for (int lane = 0; lane < 4; lane++) begin
       out_history[lane][cycle % HISTORY] = symbols[10*lane +: 10];
       tx_symbols[10*lane +: 10] <= out_history[lane][(cycle + HISTORY - skew_out[lane]) % HISTORY];
+    check_fct_refresh();
     end
     cycle++;
   end

@@ -1420,9 +1420,12 @@ module spfi_tb;
       "qos": test_qos();
       "lane_restart": test_lane_restart();
       "onesided_reset": test_onesided_reset();
+    $display("longest FCT interval of a VC while the link ran: %0.0f ns", far.longest_fct_gap_ns);
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
   end
 
 endmodule
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    far.fct_refresh_limit_ns = 1024 * core_period_ns + 16 * PHY_PERIOD_NS;
