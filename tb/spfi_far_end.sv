@@ -35,6 +35,8 @@ module spfi_far_end #(
   bit  restart_after_sof = 1'b0;
   bit  link_hold = 1'b0;
   int  link_release = 0;
+  int  sof_repeats = 0;
+  int  stale_nacks = 0;
   realtime fct_refresh_limit_ns = 1024 * 8.333 + 16 * PHY_PERIOD_NS;
 
   // Faults on the way out (index 0, towards the chip) and on the way in (index 1)
@@ -68,6 +70,8 @@ module spfi_far_end #(
   int     nack_to_ack_made = 0;
   int     k_to_data_made = 0;
   int     restarts_after_sof = 0;
+  int     sof_repeats_made = 0;
+  int     stale_nacks_sent = 0;
   int     max_credit_count [VC_COUNT] = '{default: 0};
   longint credit_words_total [VC_COUNT] = '{default: 0};
   longint fct_words_total [VC_COUNT] = '{default: 0};
@@ -78,10 +82,10 @@ module spfi_far_end #(
   realtime last_restart_drive_time = 0.0;
   realtime ack_launch_time [256];
   bit     ack_timed [256] = '{default: 1'b0};
-
-  // Lane layer state
   realtime fct_watch_start [VC_COUNT] = '{default: 0.0};
   realtime longest_fct_gap_ns = 0.0;
+
+  // Lane layer state
   logic [9:0] out_history [4][HISTORY];
   logic [9:0] in_history [4][HISTORY];
   logic [9:0] lane_history [4][HISTORY];
@@ -121,6 +125,7 @@ module spfi_far_end #(
   int         frame_index = 0;
   logic [15:0] frame_crc = 16'hFFFF;
   bit         frame_is_resend = 1'b0;
+  bit         sof_repeated = 1'b0;
   int         next_vc = 0;
   logic [11:0] credit_count [VC_COUNT] = '{default: '0};
   logic [11:0] credit_charged [VC_COUNT] = '{default: '0};
@@ -135,6 +140,8 @@ module spfi_far_end #(
   bit         nack_outstanding = 1'b0;
   bit         nack_pending = 1'b0;
   logic [7:0] nack_value = 8'd0;
+  bit         stale_nack_due = 1'b0;
+  logic [7:0] stale_nack_value = 8'd0;
   longint     ack_release [$];
   logic [7:0] ack_values [$];
   bit         resend_watch = 1'b0;
@@ -187,6 +194,7 @@ module spfi_far_end #(
     receive_mode = RECEIVE_IDLE;
     nack_outstanding = 1'b0;
     nack_pending = 1'b0;
+    stale_nack_due = 1'b0;
     ack_release.delete();
     ack_values.delete();
     resend_watch = 1'b0;
@@ -305,7 +313,8 @@ module spfi_far_end #(
     int offset = int'(8'(value - tx_oldest));
     int limit = is_nack ? in_flight() : in_flight() - 1;
     bit resent = value != resend_first && 8'(value - resend_first) <= 8'(resend_last - resend_first);
-    if (is_nack && int'(8'(tx_oldest - value)) >= 2 && int'(8'(tx_oldest - value)) <= 128)
+    // A NACK still waiting in the chip is withdrawn by an ACK of its own or a later number
+    if (is_nack && int'(8'(tx_oldest - value)) >= 1 && int'(8'(tx_oldest - value)) <= 128)
       bench_error($sformatf("far end: NACK %0d names a frame already acknowledged (oldest in flight %0d)",
                             value, tx_oldest));
     if (offset > limit)
@@ -328,13 +337,6 @@ module spfi_far_end #(
       send_seq = tx_oldest;
   endfunction
 
-  function automatic void receive_fct(logic [35:0] word);
-    int vc = int'(word[11:8]);
-    logic [11:0] count = {word[23:16], word[15:12]};
-    int grant;
-    if (vc >= VC_COUNT) begin
-      bench_error($sformatf("far end: FCT for VC %0d", vc));
-      return;
   // Every VC's count must come again within 1024 core cycles while the link runs. Whatever stops
   // the chip's FCTs or hides them from us starts every VC's interval again: a link that is not
   // running, a lane restart at either end, and a word lost or damaged on its way.
@@ -362,7 +364,15 @@ module spfi_far_end #(
       end
   endfunction
 
+  function automatic void receive_fct(logic [35:0] word);
+    int vc = int'(word[11:8]);
+    logic [11:0] count = {word[23:16], word[15:12]};
+    int grant;
+    if (vc >= VC_COUNT) begin
+      bench_error($sformatf("far end: FCT for VC %0d", vc));
+      return;
     end
+    fct_interval(vc);
     if (fct_seen[vc] && 12'(count - last_fct_received[vc]) > 12'd2048)
       bench_error($sformatf("far end: FCT count of VC %0d went back from %0d to %0d",
                             vc, last_fct_received[vc], count));
@@ -370,7 +380,6 @@ module spfi_far_end #(
     fct_seen[vc] = 1'b1;
     last_fct_received[vc] = count;
     credit_count[vc] = count;
-    fct_interval(vc);
     grant = int'(12'(credit_count[vc] - credit_charged[vc]));
     if (grant > REGION_WORDS)
       bench_error($sformatf("far end: VC %0d was granted %0d words, more than its region", vc, grant));
@@ -411,26 +420,27 @@ module spfi_far_end #(
       return;
     if (kind == WORD_CODE_ERROR) begin
       code_errors++;
+      restart_fct_watch();
       if (receive_mode == RECEIVE_ACCEPT)
         fail_frame();
       return;
     end
     if (!control_crc_good(word)) begin
       crc_errors++;
-      if (kind == WORD_SOF && link_state == STATE_RUN) begin
       restart_fct_watch();
+      if (kind == WORD_SOF && link_state == STATE_RUN) begin
         if (receive_mode == RECEIVE_ACCEPT)
           receive_mode = RECEIVE_IDLE;
         receive_mode = RECEIVE_SKIP;
         queue_nack();
       end
       return;
-      restart_fct_watch();
     end
     if ((kind == WORD_SOF && word[15:12] != 0) || ((kind == WORD_ACK || kind == WORD_NACK) && word[31:24] != 0)
         || (kind == WORD_RESTART && word[31:25] != 0))
       bench_error($sformatf("far end: %s word %09h from the chip has reserved bits set", kind.name(), word));
     if (kind == WORD_RESTART) begin
+      restart_fct_watch();
       if (receive_mode == RECEIVE_ACCEPT)
         receive_mode = RECEIVE_IDLE;
       receive_restart(word);
@@ -438,7 +448,6 @@ module spfi_far_end #(
     end
     if (link_state == STATE_REQUEST || (link_state == STATE_ANSWER && own_request_open))
       return;
-      restart_fct_watch();
     if (link_state == STATE_ANSWER)
       enter_run();
     case (kind)
@@ -522,6 +531,7 @@ module spfi_far_end #(
     send_seq = 8'(frame_seq + 1);
     frame_active = 1'b1;
     frame_index = 0;
+    sof_repeated = 1'b0;
     return 1'b1;
   endfunction
 
@@ -529,6 +539,14 @@ module spfi_far_end #(
     int id = frame_id[frame_seq % 8];
     int length = packet_length[id];
     logic [35:0] word;
+
+    // A new frame starts again with its own SOF after its first payload word
+    if (frame_index == 2 && sof_repeats > 0 && !frame_is_resend && !sof_repeated) begin
+      sof_repeats--;
+      sof_repeats_made++;
+      sof_repeated = 1'b1;
+      frame_index = 0;
+    end
     if (frame_index == 0) begin
       word = sof_word(packet_vc[id], frame_seq);
       frame_crc = crc16_octet(crc16_octet(16'hFFFF, word[15:8]), word[23:16]);
@@ -555,7 +573,19 @@ module spfi_far_end #(
         value = ack_values.pop_front();
       end
       acks_sent++;
+
+      // The NACK of an earlier draft that still waited behind this ACK, naming the frame before it
+      if (stale_nacks > 0 && int'(rx_expected) >= 2 && value == 8'(rx_expected - 1)) begin
+        stale_nacks--;
+        stale_nack_due = 1'b1;
+        stale_nack_value = 8'(value - 1);
+      end
       return ack_word(value);
+    end
+    if (stale_nack_due) begin
+      stale_nack_due = 1'b0;
+      stale_nacks_sent++;
+      return nack_word(stale_nack_value);
     end
     if (nack_pending) begin
       nack_pending = 1'b0;
@@ -740,6 +770,10 @@ module spfi_far_end #(
     end else if (kind == WORD_ALIGN) begin
       if (align_gap >= 0 && align_gap < 16)
         bench_error($sformatf("far end: alignment words from the chip %0d words apart", align_gap + 1));
+
+      // Alignment words closer than the traffic interval are the chip's start-up pattern
+      if (align_gap < 255)
+        restart_fct_watch();
       align_gap = 0;
     end else if (align_gap >= 0) begin
       align_gap++;
@@ -754,6 +788,7 @@ module spfi_far_end #(
     if (fault_due(1, kind)) begin
       fault_t fault = fault_for(1, kind);
       faults_in[kind]++;
+      restart_fct_watch();
       case (fault)
         FAULT_DROP: return;
         FAULT_CODE: word = {4'b1111, 32'h0};
@@ -762,16 +797,13 @@ module spfi_far_end #(
     end else if (kind == WORD_EOF && damage_eof[1] > 0) begin
       damage_eof[1]--;
       faults_in[kind]++;
+      restart_fct_watch();
       word = damage_fields(word);
     end
     receive_word(word, first_cycle);
   endfunction
 
   // Lane layer, transmit
-
-      // Alignment words closer than the traffic interval are the chip's start-up pattern
-      if (align_gap < 255)
-        restart_fct_watch();
 
   function automatic logic [39:0] send_word(logic [35:0] word);
     word_kind_t kind = word_kind(word);
@@ -786,7 +818,6 @@ module spfi_far_end #(
         latest_lane = skew_out[lane];
     if (kind == WORD_RESTART)
       last_restart_drive_time = $realtime + PHY_PERIOD_NS * (1 + latest_lane) + PHY_OUTPUT_DELAY_NS;
-      restart_fct_watch();
     if (kind == WORD_EOF) begin
       last_eof_drive_time = $realtime + PHY_PERIOD_NS * (1 + latest_lane) + PHY_OUTPUT_DELAY_NS;
       eof_drive_time[frame_seq] = last_eof_drive_time;
@@ -795,7 +826,6 @@ module spfi_far_end #(
     // A NACK turns into an ACK only from negative disparity, so wait for one
     if (faulty && fault == FAULT_NACK_TO_ACK && out_disparity[0]) begin
       faulty = 1'b0;
-      restart_fct_watch();
       fault_count[0]++;
     end
     if (kind == WORD_EOF && damage_out_resend > 0 && frame_is_resend && frame_seq != resend_first) begin
@@ -881,6 +911,7 @@ module spfi_far_end #(
     logic [39:0] symbols;
     cycle_time[cycle % 64] = $realtime;
     receive_symbols(rx_symbols);
+    check_fct_refresh();
     drain_one();
 
     if (restart_request && !own_request_open) begin
@@ -909,7 +940,6 @@ module spfi_far_end #(
     for (int lane = 0; lane < 4; lane++) begin
       out_history[lane][cycle % HISTORY] = symbols[10*lane +: 10];
       tx_symbols[10*lane +: 10] <= out_history[lane][(cycle + HISTORY - skew_out[lane]) % HISTORY];
-    check_fct_refresh();
     end
     cycle++;
   end

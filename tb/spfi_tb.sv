@@ -511,6 +511,42 @@ module spfi_tb;
       bench_error($sformatf("link errors: NACK during a resend not reached (%0d sent, %0d received)",
                             far.nacks_sent_in_resend, far.nacks_received_in_resend));
 
+    // Message model case 6, with the chip at each end of it. As receiver, the chip gets a one-word frame
+    // whose SOF comes again after the payload word, which asks for NACK e and restarts frame e at once,
+    // while its own frames keep its lane FIFO full. That NACK must leave before ACK e or not at all, which
+    // the far end checks on every NACK. As sender, the chip gets ACK e+1 and then the NACK e that an
+    // earlier draft sent from a waiting NACK. Frame e is freed by then, so nothing may be resent.
+    begin
+      logic [31:0] resends_before;
+      logic [31:0] resends_after;
+      int nacks_before = far.words_received[WORD_NACK];
+      int duplicates_before;
+      far.sof_repeats = 8;
+      queue_packets(UPSTREAM, 0, 12, 48, 64);
+      for (int i = 0; i < 8; i++) begin
+        #(900.0 + 37.0 * i);
+        void'(new_packet(DOWNSTREAM, 1 + i % (VC_COUNT - 1), 1));
+      end
+      wait_drained("model case 6, chip as receiver", 60);
+      if (far.sof_repeats_made != 8 || far.words_received[WORD_NACK] - nacks_before < 8)
+        bench_error($sformatf("model case 6: %0d SOFs repeated, %0d NACKs from the chip, 8 of each expected",
+                              far.sof_repeats_made, far.words_received[WORD_NACK] - nacks_before));
+      far.sof_repeats = 0;
+
+      spi_read(REG_RESENDS, resends_before);
+      duplicates_before = far.duplicates;
+      far.stale_nacks = 8;
+      queue_packets(UPSTREAM, 2, 24, 1, 6);
+      wait_drained("model case 6, chip as sender", 60);
+      spi_read(REG_RESENDS, resends_after);
+      if (far.stale_nacks_sent != 8)
+        bench_error($sformatf("model case 6: %0d of 8 stale NACKs sent", far.stale_nacks_sent));
+      if (resends_after[15:0] != resends_before[15:0] || far.duplicates != duplicates_before)
+        bench_error($sformatf("model case 6: the chip resent %0d frames (%0d duplicates) after NACKs of freed frames",
+                              resends_after[15:0] - resends_before[15:0], far.duplicates - duplicates_before));
+      far.stale_nacks = 0;
+    end
+
     // A timeout beside an ACK: the far end answers close to the chip's retry timeout, so that some
     // frames are resent just before their ACK arrives and others are freed just in time
     for (int delay = 180; delay <= 208; delay += 4) begin
@@ -988,42 +1024,6 @@ module spfi_tb;
     host_out_reset("SPI");
     link_reset("SPI");
     wait_link_up("after the link reset");
-  endtask
-
-  task automatic test_qos();
-    int log_start;
-    int first_low;
-    int last_high;
-    int seen;
-    int top_vc = VC_COUNT - 3;
-    int slot_vc = VC_COUNT - 2;
-    int slot_rivals [2] = '{VC_COUNT - 1, VC_COUNT / 2 - 2};
-
-    start_chip();
-
-    // Priority: TX buffers filled while the lanes are down
-    for (int vc = 0; vc < VC_COUNT; vc++)
-      spi_write(REG_VC_CONFIG + 8'(4 * vc), 32'(vc == top_vc ? 15 : vc));
-    phy_ready_request = 1'b0;
-    for (int vc = 0; vc < VC_COUNT; vc++)
-      queue_packets(UPSTREAM, vc, 2, 16, 16);
-    #10000;
-    log_start = far.received_vc_log.size();
-    phy_ready_request = 1'b1;
-    wait_drained("priority", 60);
-    for (int i = log_start; i < far.received_vc_log.size() - 1; i++) begin
-      int vc = far.received_vc_log[i];
-      int next = far.received_vc_log[i + 1];
-      int priority_now = vc == top_vc ? 15 : vc;
-      int priority_next = next == top_vc ? 15 : next;
-      if (priority_next > priority_now)
-        bench_error($sformatf("priority: VC %0d (priority %0d) went after VC %0d (priority %0d)",
-                              next, priority_next, vc, priority_now));
-    end
-
-    // Reserved bandwidth lets a low-priority VC in among a high-priority one
-    spi_write(REG_VC_CONFIG + 8'd0, 32'h0000_8000);
-    spi_write(REG_VC_CONFIG + 8'd4, 32'h0000_000F);
 
     // A read in capture mode, then the functional mode again
     capture_mode_read(REG_ID, CHIP_ID);
@@ -1074,6 +1074,42 @@ module spfi_tb;
     #150;
     rst_n = 1'b1;
     host_in.enable = 1'b1;
+  endtask
+
+  task automatic test_qos();
+    int log_start;
+    int first_low;
+    int last_high;
+    int seen;
+    int top_vc = VC_COUNT - 3;
+    int slot_vc = VC_COUNT - 2;
+    int slot_rivals [2] = '{VC_COUNT - 1, VC_COUNT / 2 - 2};
+
+    start_chip();
+
+    // Priority: TX buffers filled while the lanes are down
+    for (int vc = 0; vc < VC_COUNT; vc++)
+      spi_write(REG_VC_CONFIG + 8'(4 * vc), 32'(vc == top_vc ? 15 : vc));
+    phy_ready_request = 1'b0;
+    for (int vc = 0; vc < VC_COUNT; vc++)
+      queue_packets(UPSTREAM, vc, 2, 16, 16);
+    #10000;
+    log_start = far.received_vc_log.size();
+    phy_ready_request = 1'b1;
+    wait_drained("priority", 60);
+    for (int i = log_start; i < far.received_vc_log.size() - 1; i++) begin
+      int vc = far.received_vc_log[i];
+      int next = far.received_vc_log[i + 1];
+      int priority_now = vc == top_vc ? 15 : vc;
+      int priority_next = next == top_vc ? 15 : next;
+      if (priority_next > priority_now)
+        bench_error($sformatf("priority: VC %0d (priority %0d) went after VC %0d (priority %0d)",
+                              next, priority_next, vc, priority_now));
+    end
+
+    // Reserved bandwidth lets a low-priority VC in among a high-priority one
+    spi_write(REG_VC_CONFIG + 8'd0, 32'h0000_8000);
+    spi_write(REG_VC_CONFIG + 8'd4, 32'h0000_000F);
     phy_ready_request = 1'b0;
     queue_packets(UPSTREAM, 0, 3, 60, 60);
     queue_packets(UPSTREAM, 1, 3, 60, 60);
@@ -1384,6 +1420,7 @@ module spfi_tb;
              delivered_packets[UPSTREAM], delivered_words[UPSTREAM], delivered_packets[DOWNSTREAM],
              delivered_words[DOWNSTREAM]);
     $display("allowed losses: upstream %p, downstream %p", lost_packets[UPSTREAM], lost_packets[DOWNSTREAM]);
+    $display("longest FCT interval of a VC while the link ran: %0.0f ns", far.longest_fct_gap_ns);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1401,7 +1438,9 @@ module spfi_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($urandom(seed));
+    far.fct_refresh_limit_ns = 1024 * core_period_ns + 16 * PHY_PERIOD_NS;
     $readmemh("tests/cases/encode_8b10b.hex", encode_table);
     $readmemh("tests/cases/decode_8b10b.hex", decode_table);
     check_code_tables();
@@ -1420,12 +1459,9 @@ module spfi_tb;
       "qos": test_qos();
       "lane_restart": test_lane_restart();
       "onesided_reset": test_onesided_reset();
-    $display("longest FCT interval of a VC while the link ran: %0.0f ns", far.longest_fct_gap_ns);
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
   end
 
 endmodule
-    void'($value$plusargs("period_ns=%f", core_period_ns));
-    far.fct_refresh_limit_ns = 1024 * core_period_ns + 16 * PHY_PERIOD_NS;
