@@ -468,8 +468,11 @@ that the pipeline can always drain.
 The message model found six faults in earlier drafts of this section. Cases one
 to three are directed cases of the bench run ``onesided_reset`` and case five of
 ``lane_restart``, and case four is checked in ``spi`` (a link reset write while
-the own request is open). Case six, the NACK withdrawn by a later ACK, has no
-directed bench case yet.
+the own request is open). Case six, the NACK withdrawn by a later ACK, is a
+directed case of ``link_errors`` at both ends of the link. With the chip as the
+receiver, the withdrawal cannot be forced from the pins, because the chip's NACK
+leaves within about two PHY cycles, before the frame that would withdraw it can
+end.
 
 .. list-table::
    :header-rows: 1
