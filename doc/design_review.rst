@@ -207,3 +207,15 @@ Faults found later
        synchronizers that announce the fall saw it 8 ns late showed 16 stale
        words, start and end words among them, over 40 falls before the fix and
        none after it. That scratch bench is not committed.
+   * - F5
+     - In the bench run ``credits`` one VC went 7,472 ns (897 core cycles)
+       between FCTs, against the far end's bound of 1024 core cycles plus 16 PHY
+       cycles (8,789 ns). The other runs peak at 4,416 ns. ``dll_fct`` makes each
+       VC due every 512 core cycles and offers a changed count as soon as its scan
+       reaches the VC, so a gap near 900 cycles is not expected from its design.
+       A VC whose count changes every few cycles may hold the one-word FCT slot
+       long enough to delay another VC's due FCT, and another seed could then
+       pass the bound.
+     - medium
+     - Open. The cause of the long gap has not been traced.
+     - bench ``credits`` (the far end's FCT interval check)
