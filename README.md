@@ -16,42 +16,40 @@ the two SRAM rows, and the PHY in the north-east corner with its keep-out.
 ## State
 
 This is a trial netlist with a first pass through routing, and it is **not
-signed off**. Figures below come from commit 71240aa (design and flow) unless
-the table names another run; later commits change only records and lists.
+signed off**. Figures below come from commit 9384f8a (design, bench and flow
+to placement, as CI runs them) unless the table names another run; later
+commits change only records and lists.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
 | sustained payload | at most 256 core cycles per 100 words | 244 | bench `workload` |
 | ACK latency | at most 30 core cycles | 17 | bench `ack_latency` |
-| bench runs | every run passes | 11 of 12 (`qos` fails) | `signoff run --only design,bench` |
-| clk_core WNS at placement, slow corner | -0.42 ns or better (trial bar) | +0.13 ns | `place_rtl_timing_vc8` |
-| PHY `ready` crossing bound | 8.333 ns | met by 0.15 ns at placement | `place_rtl_timing_vc8` |
-| global-route overflow | none | 1,010 estimated at placement; none at global route in the first pass | `place_rtl_timing_vc8`, `pass1_vc8` |
-| utilization (cells, SRAMs and PHY over the core) | 52% | 52.9% at placement | `place_rtl_timing_vc8` |
-| synthesized cells | about 31,000 planned, 62,000 ceiling | 27,502 at eight VCs | `place_rtl_timing_vc8` |
-| scan chains | eight | eight, 976 to 977 flops | `place_rtl_timing_vc8` |
-| mutants caught | 26 of 30 (85%) | 24 of 30 before the `qos` check was added | `signoff run --only mutants`, commit 31e7260 |
+| bench runs | every run passes | 12 of 12 | `signoff run --only design,bench` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | `signoff run --only mutants` |
+| coverage | 90% of lines and of branches | 99.47% of lines, 98.66% of branches | `signoff run --only coverage` |
+| clk_core WNS at placement, slow corner | -0.42 ns or better (trial bar) | +0.12 ns | `make -C flow place` |
+| PHY `ready` crossing bound | 8.333 ns | met by 0.15 ns at placement | `make -C flow place` |
+| global-route overflow | none | 1,377 estimated at placement; none at global route in the first pass | `make -C flow place`, `pass1_vc8` |
+| utilization (cells, SRAMs and PHY over the core) | 52% | 53.2% at placement | `make -C flow place` |
+| synthesized cells | about 31,000 planned, 62,000 ceiling | 28,289 at eight VCs | `make -C flow synth` |
+| scan chains | eight | eight, 992 to 993 flops | `make -C flow check` |
 | routed timing, first pass | setup and hold met | clk_core -7.37 ns, hold -1.12 ns (extracted, func, slow) | `signoff_pass1`, RTL of 134f545 |
 
 Closed: the specification, interface and design review documents, the Murphi
-models (`make model`), the Python reference model, every RTL unit at full size,
-the PHY views, the SDCs of the three modes, the flow from synthesis through
-placement, clock trees, global and detailed routing, fill, seal ring and GDS,
-`signoff --early` on the placed database, and the project's own checks
-(scripts/checks.mk: scan shift, four-state reset, utilization, keep-outs, IR at
-the PHY, floorplan, interface timing), each seen to fail once on a bad input
-(runs/own_checks.rst). Eleven of twelve bench runs pass.
+models (`make model`) and every counterexample as a directed bench case, the
+Python reference model, every RTL unit at full size, the PHY views, the SDCs of
+the three modes, the flow from synthesis through placement, clock trees, global
+and detailed routing, fill, seal ring and GDS, `signoff --early` on the placed
+database, and the project's own checks (scripts/checks.mk: scan shift,
+four-state reset, utilization, keep-outs, IR at the PHY, floorplan, interface
+timing), each seen to fail once on a bad input (runs/own_checks.rst). Every
+bench run passes, and coverage and mutants meet their bars and run in CI.
 
 Open, each listed in signoff/pending with its figure:
-- The bench's `qos` run finds that a VC is not offered while its previous
-  packet is still being read, so a busy high-priority VC alternates with a
-  low-priority one beyond its reservation. Until it passes, mutants cannot be
-  judged (24 of 30 caught before that check).
-- `VC_COUNT` stays at eight (27,502 cells). Ten VCs come nearest the planned
-  31,000 (31,354 cells at commit df5d167's RTL), but there the `resets_min` run
-  loses more upstream packets at link restarts than `LOST_FRAMES` counts, and
-  placement missed clk_core by 0.63 ns in a two-thread trial.
-- Placement overflows at the Metal4 estimate and utilization is 52.9%, against
+- `VC_COUNT` stays at eight (28,289 cells). Ten VCs come nearest the planned
+  31,000, and the switch waits for the loss accounting of the `resets_min` run
+  and clk_core timing at ten.
+- Placement overflows at the Metal4 estimate and utilization is 53.2%, against
   52%. The core height is set at RTL freeze.
 - The first pass to GDS ran on the RTL of commit 134f545 (runs/pass1_vc8.rst),
   and one whole sign-off run on it (runs/signoff_pass1.rst) found a VDD to
@@ -59,10 +57,9 @@ Open, each listed in signoff/pending with its figure:
   and hold misses, clock skew at the host ports, and a netlist that six checks
   could not read (fixed since). Its DRC result is not recorded. The current RTL
   has not been through the tree and routing.
-- Coverage read 99.46% of lines and 98.64% of branches (bar 90%) on the bench
-  and RTL of commit 3920224, before the `qos` check was added. The check needs
-  every run passing, so it cannot run at the current commit.
-- Not started: RTL freeze and the outline it sets, coverage in CI.
+- Design review item F5: one long FCT gap in the `credits` run, within its bound
+  but not yet explained.
+- Not yet declared: RTL freeze and the outline it sets.
 
 ## Tools
 
