@@ -128,3 +128,12 @@ six-thread runs of the same inputs.
      - none at global route
      - not recorded; LVS: one VDD to VDDA short
      - 900,173
+   * - place_header_prefetch_vc8 (CI rehearsal, three threads)
+     - 9384f8a
+     - placement
+     - +0.12 (clk_core, dll_tx engine index); ready bound +0.15
+     - 0
+     - not judged before the tree
+     - 1,377
+     - not run
+     - 818,452
