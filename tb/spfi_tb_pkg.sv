@@ -54,6 +54,7 @@ package spfi_tb_pkg;
   int          packet_direction [$];
   bit          packet_handed [$];
   loss_reason_t packet_may_lose [$];
+  loss_reason_t packet_other_reset [$];
   // Queues are kept for all 16 VC numbers. Verilator 5.046 returns 0 from pop_front on an array of
   // queues whose size is not a power of two (12 VCs), so the arrays are never sized by VC_COUNT.
   localparam int VC_NUMBERS = 16;
@@ -241,6 +242,7 @@ package spfi_tb_pkg;
     packet_direction.push_back(direction);
     packet_handed.push_back(1'b0);
     packet_may_lose.push_back(LOSS_NONE);
+    packet_other_reset.push_back(LOSS_NONE);
     expected[direction][vc].push_back(id);
     source[direction][vc].push_back(id);
     return id;
@@ -267,17 +269,36 @@ package spfi_tb_pkg;
     return total;
   endfunction
 
+  // The last reset other than a link restart that allowed a packet's loss
+  function automatic void note_reason(int id, loss_reason_t reason);
+    if (reason != LOSS_LINK_RESTART)
+      packet_other_reset[id] = reason;
+  endfunction
+
   // Every packet already handed to a sender may now be lost, and a later loss is blamed on this event
   function automatic void allow_loss_of_handed(int direction, loss_reason_t reason);
     for (int vc = 0; vc < VC_COUNT; vc++)
       foreach (expected[direction][vc][i])
-        if (packet_handed[expected[direction][vc][i]])
+        if (packet_handed[expected[direction][vc][i]]) begin
           packet_may_lose[expected[direction][vc][i]] = reason;
+          note_reason(expected[direction][vc][i], reason);
+        end
   endfunction
 
   function automatic void allow_loss(int id, loss_reason_t reason);
     if (packet_may_lose[id] == LOSS_NONE)
       packet_may_lose[id] = reason;
+    note_reason(id, reason);
+  endfunction
+
+  // A loss that another reset also allowed is blamed on that reset, so that only losses that nothing
+  // but a link restart explains are held against LOST_FRAMES. The packet that the host was sending at a
+  // host-in reset is one such: it never becomes a frame, yet it stays outstanding until a later packet
+  // of its VC arrives, which may be after the next link restart.
+  function automatic loss_reason_t loss_blame(int id);
+    if (packet_may_lose[id] == LOSS_LINK_RESTART && packet_other_reset[id] != LOSS_NONE)
+      return packet_other_reset[id];
+    return packet_may_lose[id];
   endfunction
 
   function automatic bit staged_packet_is(int direction, int id, int length);
@@ -306,7 +327,7 @@ package spfi_tb_pkg;
         void'(expected[direction][vc].pop_front());
         return;
       end
-      lost_packets[direction][packet_may_lose[id]]++;
+      lost_packets[direction][loss_blame(id)]++;
       void'(expected[direction][vc].pop_front());
     end
     if (expected[direction][vc].size() == 0) begin
@@ -326,7 +347,7 @@ package spfi_tb_pkg;
         while (expected[direction][vc].size() > 0) begin
           int id = expected[direction][vc].pop_front();
           if (packet_may_lose[id] != LOSS_NONE)
-            lost_packets[direction][packet_may_lose[id]]++;
+            lost_packets[direction][loss_blame(id)]++;
           else
             bench_error($sformatf("%s VC %0d: packet %0d of %0d words never arrived",
                                   direction == UPSTREAM ? "upstream" : "downstream", vc, id,
