@@ -462,6 +462,8 @@ module rx_buffer #(
     logic [8:0]  committed_q;
     logic [8:0]  head_q;
     logic [9:0]  free_q;
+    logic [9:0]  free_released;
+    logic [9:0]  free_committed;
     logic [9:0]  free_next;
     logic [8:0]  count_q;
     logic [11:0] credit_q;
@@ -478,7 +480,12 @@ module rx_buffer #(
     assign released = release_q && release_vc_q == VC;
     assign rewound = stream_rewind && stream_vc == VC;
     assign counted = begin_q && begin_vc_q == VC;
-    assign free_next = free_q - (committing ? frame_count + 10'd1 : 10'd0) + (released ? 10'(release_length_q) + 10'd2 : 10'd0);
+
+    // Both sums come from registers, and the commit, which is late through
+    // link_clear, only selects one.
+    assign free_released = free_q + (released ? 10'(release_length_q) + 10'd2 : 10'd0);
+    assign free_committed = free_released - frame_count - 10'd1;
+    assign free_next = committing ? free_committed : free_released;
 
     clock_gate u_committed_gate (
       .clk(clk),
@@ -542,7 +549,8 @@ module rx_buffer #(
       end
     end
 
-    // Credit count, restarted from the free words at a link restart
+    // Credit count, restarted from the free words at a link restart. A link
+    // clear blocks the commit, so the free words then need no commit term.
     clock_gate u_credit_gate (
       .clk(clk),
       .enable(link_clear || released),
@@ -554,7 +562,7 @@ module rx_buffer #(
       if (!rst_n) begin
         credit_q <= 12'(REGION_WORDS);
       end else if (link_clear) begin
-        credit_q <= 12'(free_next);
+        credit_q <= 12'(free_released);
       end else begin
         credit_q <= credit_q + 12'(release_length_q) + 12'd2;
       end
