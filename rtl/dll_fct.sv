@@ -31,13 +31,27 @@ module dll_fct #(
   logic [11:0] last_sent [VC_COUNT];
 
   // Candidate from the VC under the scan
+  // The count is registered a cycle ahead, from the VC that the scan reaches
+  // next, because the mux over every VC's count reaches back to rx_buffer.
+  // A count one cycle old is safe, since each VC is taken once a round, so no
+  // FCT carries an older count than the FCT of its VC before it.
+  logic [VC_BITS-1:0] next_scan_vc;
   logic [11:0] scan_count;
   logic scan_hit;
   logic load;
   logic [7:0] lane1;
   logic [7:0] lane2;
 
-  assign scan_count = rx_credit_count[12*scan_vc +: 12];
+  assign next_scan_vc = (scan_vc == VC_BITS'(VC_COUNT - 1)) ? '0 : scan_vc + 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_count <= '0;
+    end else begin
+      scan_count <= rx_credit_count[12*next_scan_vc +: 12];
+    end
+  end
+
   assign scan_hit = due[scan_vc] || (scan_count != last_sent[scan_vc]);
   assign load = run && !word_valid && scan_hit;
   assign lane1 = {scan_count[3:0], 4'(scan_vc)};
@@ -73,7 +87,7 @@ module dll_fct #(
       due_timer <= '0;
     end else begin
       run_q <= run;
-      scan_vc <= (scan_vc == VC_BITS'(VC_COUNT - 1)) ? '0 : scan_vc + 1'b1;
+      scan_vc <= next_scan_vc;
       due_timer <= due_tick ? '0 : due_timer + 1'b1;
       if (due_tick) begin
         due_vc <= (due_vc == VC_BITS'(VC_COUNT - 1)) ? '0 : due_vc + 1'b1;
