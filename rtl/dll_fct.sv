@@ -52,7 +52,11 @@ module dll_fct #(
     end
   end
 
-  assign scan_hit = due[scan_vc] || (scan_count != last_sent[scan_vc]);
+  // While any VC is due, only due VCs are taken. Otherwise a VC whose count
+  // changes every few cycles takes the word again and again, and the rate at
+  // which words leave can lock to the scan so that the same VCs are passed
+  // over round after round (a gap of 897 cycles was seen).
+  assign scan_hit = due[scan_vc] || (due == '0 && scan_count != last_sent[scan_vc]);
   assign load = run && !word_valid && scan_hit;
   assign lane1 = {scan_count[3:0], 4'(scan_vc)};
   assign lane2 = scan_count[11:4];
