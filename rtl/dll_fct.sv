@@ -31,12 +31,16 @@ module dll_fct #(
   logic [11:0] last_sent [VC_COUNT];
 
   // Candidate from the VC under the scan
-  // The count is registered a cycle ahead, from the VC that the scan reaches
-  // next, because the mux over every VC's count reaches back to rx_buffer.
-  // A count one cycle old is safe, since each VC is taken once a round, so no
-  // FCT carries an older count than the FCT of its VC before it.
+  // The count and its compare with the count last sent are registered a
+  // cycle ahead, from the VC that the scan reaches next, because the mux over
+  // every VC's count reaches back to rx_buffer. A count one cycle old is safe,
+  // since each VC is taken once a round, so no FCT carries an older count than
+  // the FCT of its VC before it. The compare misses a word of that VC taken in
+  // the same cycle, so the VC is passed over once after such a take.
   logic [VC_BITS-1:0] next_scan_vc;
   logic [11:0] scan_count;
+  logic scan_changed;
+  logic took;
   logic scan_hit;
   logic load;
   logic [7:0] lane1;
@@ -47,8 +51,12 @@ module dll_fct #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_count <= '0;
+      scan_changed <= 1'b0;
+      took <= 1'b0;
     end else begin
       scan_count <= rx_credit_count[12*next_scan_vc +: 12];
+      scan_changed <= rx_credit_count[12*next_scan_vc +: 12] != last_sent[next_scan_vc];
+      took <= take;
     end
   end
 
@@ -56,7 +64,7 @@ module dll_fct #(
   // changes every few cycles takes the word again and again, and the rate at
   // which words leave can lock to the scan so that the same VCs are passed
   // over round after round (a gap of 897 cycles was seen).
-  assign scan_hit = due[scan_vc] || (due == '0 && scan_count != last_sent[scan_vc]);
+  assign scan_hit = due[scan_vc] || (due == '0 && scan_changed && !(took && word[11:8] == 4'(scan_vc)));
   assign load = run && !word_valid && scan_hit;
   assign lane1 = {scan_count[3:0], 4'(scan_vc)};
   assign lane2 = scan_count[11:4];
