@@ -1,4 +1,4 @@
-VC_COUNT ?= 8
+VC_COUNT ?= 9
 SIGNOFF_OUT ?= build/signoff/spfi_chip
 
 # The project's own checks beside sign-off (scripts/checks.mk), run after

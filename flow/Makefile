@@ -3,7 +3,7 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
-VC_COUNT ?= 8
+VC_COUNT ?= 9
 RESULT_DIR ?= $(PROJECT_DIR)/build/flow
 RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
 PHY_LEF ?= $(PROJECT_DIR)/views/serdes_phy.lef

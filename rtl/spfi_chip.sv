@@ -1,5 +1,5 @@
 module spfi_chip #(
-  parameter int VC_COUNT = 8
+  parameter int VC_COUNT = 9
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

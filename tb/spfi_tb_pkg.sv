@@ -2,7 +2,7 @@
 package spfi_tb_pkg;
 
   // VC_COUNT must equal the chip's; the rest of the bench follows from it
-  localparam int VC_COUNT = 8;
+  localparam int VC_COUNT = 9;
   localparam int REGION_WORDS = 512 / ((VC_COUNT + 3) / 4);
   localparam int MAX_IN_FLIGHT = 7;
 
