@@ -217,5 +217,8 @@ Faults found later
        long enough to delay another VC's due FCT, and another seed could then
        pass the bound.
      - medium
-     - Open. The cause of the long gap has not been traced.
-     - bench ``credits`` (the far end's FCT interval check)
+     - Fixed. While any VC is due, ``dll_fct`` sends only due VCs. The longest
+       gap over all runs fell from 7,472 ns to 4,368 ns (eight VCs). That the
+       word rate had locked to the scan, so that the same VCs were passed over,
+       is inferred from this result and was not traced cycle by cycle.
+     - bench ``credits`` and every other run (the far end's FCT interval check)

@@ -75,7 +75,7 @@ synthesis.
      - holds the placed database to the floorplan and scan targets
 
 ``make -C flow place`` runs the flow to placement, as CI does, and
-``make -C flow gds`` runs it to the end. ``VC_COUNT`` (default 8) is passed to
+``make -C flow gds`` runs it to the end. ``VC_COUNT`` (default 9) is passed to
 synthesis. OpenROAD runs on ``THREADS`` threads (default 6), pinned with taskset
 to the CPUs in ``CPUS`` (default 0-5), so that a run repeats exactly at a fixed
 thread count. ``make signoff`` at the top rebuilds from a clean result folder to

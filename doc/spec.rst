@@ -4,7 +4,7 @@ SpFi chip specification
 The SpFi chip connects a processor's two 16-bit host ports to a four-lane
 SpaceFibre link. The link's SerDes is a black-box PHY (``serdes_phy``, instance
 ``u_phy``) placed in the north-east corner of the die. The rest is ours: the pad
-ring, the host interfaces, ``VC_COUNT`` virtual channels (VCs, eight in the
+ring, the host interfaces, ``VC_COUNT`` virtual channels (VCs, nine in the
 product) buffered in SRAM in each direction, the QoS scheduler, the data link
 layer with its retry buffer, the lane layer and an SPI register bank. The chip is
 implemented flat as one level, ``spfi_chip``, in IHP SG13G2 with the kit's
@@ -415,7 +415,8 @@ an FCT, the head of the frame queue, and a waiting FCT. FCTs therefore take at
 most every other word when frames stream. The FCT scheduler visits one VC a
 cycle and sends the VC's count when it differs from the last one sent or when
 the VC is due, which happens to every VC in turn within 512 core cycles and to
-all of them when the handshake completes.
+all of them when the handshake completes. While any VC is due, only due VCs are
+sent, so VCs whose counts change every few cycles cannot hold back a due FCT.
 
 At a link clear the stages, the frame queue and the output register are emptied.
 A packet that ``tx_buffer`` is streaming is read to its end and dropped, so
@@ -707,7 +708,8 @@ B_DLY to 1 and the BIST inputs inactive. ``VC_COUNT`` may be any value from 4 to
 regions of 512/ceil(VC_COUNT/4) words, rounded down: 512 words a VC at four VCs,
 256 at five to eight, 170 at nine to twelve and 128 at thirteen to sixteen. An
 SRAM that holds fewer VCs than the others leaves its last region unused (at ten
-VCs, SRAMs 2 and 3 hold two VCs each in 170-word regions). Each packet takes one header word and
+VCs, SRAMs 2 and 3 hold two VCs each in 170-word regions, and at nine VCs SRAM 0
+holds three and the others two). Each packet takes one header word and
 its payload.
 
 The SRAM's clock-to-output at the slow corner is 6.56 ns of the 8.333 ns period,
