@@ -760,6 +760,44 @@ Utilization is the routed standard-cell area (fill, decap and tap cells
 excluded) plus the nine SRAMs and the PHY, over the core area. The core height
 is fixed at RTL freeze from 52% utilization.
 
+The die is 4360 x 2128 um, and the core 3629.28 x 1413.72 um (5.131 mm2). We
+derive it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - south pad row
+     - 45 pads of 80 um, two 180 um corners, 140 um of bond pad and seal ring
+       offset at each end, 120 um of I/O filler: 4360 um
+     - pad ring
+   * - core width
+     - 7561 sites of 0.48 um: 3629.28 um, which holds the south SRAM row
+     - site grid
+   * - standard cells after the tree, repair and global route
+     - 1,003,126 um2 (9 VCs)
+     - flow run ``outline_vc9``
+   * - nine SRAMs and the PHY
+     - 9 x 685.49 x 219.77 + 640 x 480 = 1,663,051 um2
+     - the macros' LEF
+   * - core area at 52%
+     - (1,003,126 + 1,663,051) / 0.52 = 5,127,263 um2
+     -
+   * - core height
+     - 5,127,263 / 3629.28 = 1412.8 um, rounded up to 374 rows of 3.78 um:
+       1413.72 um
+     - row grid
+   * - die height
+     - 359.1 um below the core and 355 um above it for the pad rows and the
+       core ring, rounded up to a micron: 2128 um
+     -
+
+Detailed routing adds no cells besides antenna diodes, so the cell area at
+global route stands for the routed one. At this outline the utilization of that
+run's cells is 51.96%.
+
 Power
 -----
 

@@ -137,3 +137,21 @@ six-thread runs of the same inputs.
      - 1,377
      - not run
      - 818,452
+   * - outline_vc9 (g9, four threads)
+     - 750c694 and the second pass's flow changes, VC_COUNT 9
+     - global route
+     - -0.09 (clk_core, global-route estimates)
+     - -0.23
+     - -0.38
+     - 0
+     - not run
+     - 1,003,126
+   * - outline_vc9 (o1, placement on 4360 x 2128 um)
+     - 750c694, routed_cell_area 1,003,126
+     - placement
+     - +0.48 (clk_core); ready bound +0.15
+     - 0
+     - not judged before the tree
+     - 707
+     - not run
+     - 859,668
