@@ -760,7 +760,7 @@ Utilization is the routed standard-cell area (fill, decap and tap cells
 excluded) plus the nine SRAMs and the PHY, over the core area. The core height
 is fixed at RTL freeze from 52% utilization.
 
-The die is 4360 x 2128 um, and the core 3629.28 x 1413.72 um (5.131 mm2). We
+The die is 4360 x 2132 um, and the core 3629.28 x 1417.5 um (5.145 mm2). We
 derive it as follows.
 
 .. list-table::
@@ -779,24 +779,30 @@ derive it as follows.
    * - standard cells after the tree, repair and global route
      - 1,003,126 um2 (9 VCs)
      - flow run ``outline_vc9``
+   * - growth in detailed routing (antenna diodes) and the ECO
+     - +2,668 um2 (+719 and +1,949 at 8 VCs)
+     - second pass, ``pass2_vc8``
+   * - routed standard cells
+     - 1,005,794 um2
+     - 
    * - nine SRAMs and the PHY
      - 9 x 685.49 x 219.77 + 640 x 480 = 1,663,051 um2
      - the macros' LEF
    * - core area at 52%
-     - (1,003,126 + 1,663,051) / 0.52 = 5,127,263 um2
+     - (1,005,794 + 1,663,051) / 0.52 = 5,132,394 um2
      -
    * - core height
-     - 5,127,263 / 3629.28 = 1412.8 um, rounded up to 374 rows of 3.78 um:
-       1413.72 um
+     - 5,132,394 / 3629.28 = 1414.2 um, rounded up to 375 rows of 3.78 um:
+       1417.5 um
      - row grid
    * - die height
      - 359.1 um below the core and 355 um above it for the pad rows and the
-       core ring, rounded up to a micron: 2128 um
+       core ring, rounded up to a micron: 2132 um
      -
 
-Detailed routing adds no cells besides antenna diodes, so the cell area at
-global route stands for the routed one. At this outline the utilization of that
-run's cells is 51.96%.
+The nine-VC design has not been routed yet, so its routed area is the area at
+global route plus the growth that the second pass saw after it. The rounding to
+whole rows leaves the utilization at 51.88%.
 
 Power
 -----

@@ -70,10 +70,11 @@ set tie_low {sg13g2_tielo L_LO}
 # Height: the core holds the routed standard-cell area (fill, decap and taps
 # excluded) with the nine SRAMs and the PHY at 52% utilization, and the die
 # adds the pad rows above and below it. routed_cell_area is the one setting,
-# fixed at RTL freeze from the cell area after the tree, repair and global
-# route at nine VCs (1.003 mm2), which gives 374 rows and a 2128 um die.
+# fixed at RTL freeze from the cell area after global route at nine VCs and
+# the growth that detailed routing and the ECO gave at eight (1.006 mm2),
+# which gives 375 rows and a 2132 um die.
 set target_utilization 0.52
-set routed_cell_area 1003126.0
+set routed_cell_area 1005794.0
 set macro_area [expr {9 * 685.49 * 219.77 + 640.0 * 480.0}]
 set die_width 4360.0
 set io_length 180.0

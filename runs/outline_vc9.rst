@@ -23,14 +23,18 @@ The area report after global route of ``g9`` reads::
       Multi-Input combinational cell        27117  274384.45
 
 The standard cells (every row but the macros and the pad ring) come to
-1,003,126 um2. With the SRAMs and the PHY (1,663,051 um2) at 52% the core needs
-5,127,263 um2, so 374 rows of 3.78 um on the fixed width of 3629.28 um, and the
-die becomes 4360 x 2128 um (doc/spec.rst, Floorplan). ``routed_cell_area`` in
-flow/settings.tcl now holds this figure.
+1,003,126 um2. In the second pass at eight VCs, detailed routing added 719 um2
+of antenna diodes and the ECO 1,949 um2 after global route, so we take
+1,005,794 um2 as the routed area. With the SRAMs and the PHY (1,663,051 um2) at
+52% the core needs 5,132,394 um2, so 375 rows of 3.78 um on the fixed width of
+3629.28 um, and the die becomes 4360 x 2132 um (doc/spec.rst, Floorplan).
+``routed_cell_area`` in flow/settings.tcl now holds this figure. The placement
+below (``o1``) was run at 374 rows, from the global-route figure alone, before
+that growth was added; CI places the 375-row outline.
 
 Global route of ``g9`` had no overflow, and clk_core read -0.09 ns of setup
 (TNS -0.23 ns, ``rx_buffer`` stream count) and -0.38 ns of hold on global-route
-estimates. That run's cells give 51.96% on the new core.
+estimates. That run's cells with the growth give 51.88% on the 375-row core.
 
 Placement on the new outline
 ----------------------------
@@ -40,7 +44,7 @@ Placement on the new outline
 
    * - figure
      - 4360 x 2000 um (placement of ``g9``)
-     - 4360 x 2128 um (``o1``)
+     - 4360 x 2128 um, 374 rows (``o1``)
    * - clk_core WNS
      - +0.04 ns
      - +0.48 ns

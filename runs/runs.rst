@@ -146,7 +146,7 @@ six-thread runs of the same inputs.
      - 0
      - not run
      - 1,003,126
-   * - outline_vc9 (o1, placement on 4360 x 2128 um)
+   * - outline_vc9 (o1, placement on 4360 x 2128 um, 374 rows)
      - 750c694, routed_cell_area 1,003,126
      - placement
      - +0.48 (clk_core); ready bound +0.15
