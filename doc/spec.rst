@@ -417,6 +417,10 @@ cycle and sends the VC's count when it differs from the last one sent or when
 the VC is due, which happens to every VC in turn within 512 core cycles and to
 all of them when the handshake completes. While any VC is due, only due VCs are
 sent, so VCs whose counts change every few cycles cannot hold back a due FCT.
+While the link runs, a count that changes leaves the output register within
+8 x ``VC_COUNT`` core cycles (72 at nine VCs), because the scan reaches its VC
+within ``VC_COUNT`` + 1 cycles and the FCTs of all the other VCs and of one VC
+that falls due take at most two link words of 1.92 core cycles each.
 
 At a link clear the stages, the frame queue and the output register are emptied.
 A packet that ``tx_buffer`` is streaming is read to its end and dropped, so

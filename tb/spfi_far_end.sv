@@ -38,6 +38,7 @@ module spfi_far_end #(
   int  sof_repeats = 0;
   int  stale_nacks = 0;
   realtime fct_refresh_limit_ns = 1024 * 8.333 + 16 * PHY_PERIOD_NS;
+  realtime fct_prompt_limit_ns = 8 * VC_COUNT * 8.333 + 16 * PHY_PERIOD_NS;
 
   // Faults on the way out (index 0, towards the chip) and on the way in (index 1)
   int     fault_kind [2] = '{-1, -1};
@@ -84,6 +85,8 @@ module spfi_far_end #(
   bit     ack_timed [256] = '{default: 1'b0};
   realtime fct_watch_start [VC_COUNT] = '{default: 0.0};
   realtime longest_fct_gap_ns = 0.0;
+  realtime longest_fct_wait_ns = 0.0;
+  int     fct_waits_timed = 0;
 
   // Lane layer state
   logic [9:0] out_history [4][HISTORY];
@@ -158,6 +161,10 @@ module spfi_far_end #(
   bit         fct_force [VC_COUNT] = '{default: 1'b0};
   int         fct_next_vc = 0;
   int         fct_refresh_count = 0;
+  logic [11:0] credit_owed [VC_COUNT] = '{default: '0};
+  bit         fct_unsure [VC_COUNT] = '{default: 1'b1};
+  realtime    owed_since [VC_NUMBERS][$];
+  logic [11:0] owed_count [VC_NUMBERS][$];
   int         next_drain_vc = 0;
 
   initial begin
@@ -341,8 +348,46 @@ module spfi_far_end #(
   // the chip's FCTs or hides them from us starts every VC's interval again: a link that is not
   // running, a lane restart at either end, and a word lost or damaged on its way.
   function automatic void restart_fct_watch();
-    foreach (fct_watch_start[vc])
+    foreach (fct_watch_start[vc]) begin
       fct_watch_start[vc] = $realtime;
+      fct_unsure[vc] = 1'b1;
+      owed_since[vc].delete();
+      owed_count[vc].delete();
+    end
+  endfunction
+
+  // The chip must grant its whole region less the words that we have charged and its host has not
+  // taken yet. Words freed ahead of the host only raise the chip's count, and so do packets that a
+  // reset may have lost, which we go on counting until the scoreboard drops them. Each time the host
+  // takes a packet the count owed rises, and an FCT that covers it must follow within the limit.
+  // After a word from the chip was lost, the count it carried is unknown to us, so nothing is owed
+  // for a VC until its next FCT.
+  function automatic bit fct_covers(int vc, logic [11:0] count);
+    return fct_seen[vc] && !fct_unsure[vc] && 12'(last_fct_received[vc] - count) < 12'd2048;
+  endfunction
+
+  function automatic void check_fct_promptness();
+    foreach (credit_owed[vc]) begin
+      logic [11:0] owed = 12'(credit_charged[vc] + REGION_WORDS - handed_words[SEND_DIRECTION][vc]);
+      if (owed != credit_owed[vc] && !fct_unsure[vc]) begin
+        owed_since[vc].push_back($realtime);
+        owed_count[vc].push_back(owed);
+      end
+      credit_owed[vc] = owed;
+      while (owed_count[vc].size() > 0 && fct_covers(vc, owed_count[vc][0])) begin
+        if ($realtime - owed_since[vc][0] > longest_fct_wait_ns)
+          longest_fct_wait_ns = $realtime - owed_since[vc][0];
+        fct_waits_timed++;
+        void'(owed_since[vc].pop_front());
+        void'(owed_count[vc].pop_front());
+      end
+      if (owed_since[vc].size() > 0 && $realtime - owed_since[vc][0] > fct_prompt_limit_ns) begin
+        bench_error($sformatf("far end: VC %0d owed count %0d, FCT still at %0d after %0.0f ns", vc,
+                              owed_count[vc][0], last_fct_received[vc], $realtime - owed_since[vc][0]));
+        owed_since[vc].delete();
+        owed_count[vc].delete();
+      end
+    end
   endfunction
 
   function automatic void fct_interval(int vc);
@@ -356,6 +401,7 @@ module spfi_far_end #(
       restart_fct_watch();
       return;
     end
+    check_fct_promptness();
     foreach (fct_watch_start[vc])
       if ($realtime - fct_watch_start[vc] > fct_refresh_limit_ns) begin
         bench_error($sformatf("far end: no FCT for VC %0d from the chip in %0.0f ns", vc,
@@ -378,6 +424,7 @@ module spfi_far_end #(
                             vc, last_fct_received[vc], count));
     fct_words_total[vc] += fct_seen[vc] ? int'(12'(count - last_fct_received[vc])) : int'(count);
     fct_seen[vc] = 1'b1;
+    fct_unsure[vc] = 1'b0;
     last_fct_received[vc] = count;
     credit_count[vc] = count;
     grant = int'(12'(credit_count[vc] - credit_charged[vc]));
@@ -517,7 +564,7 @@ module spfi_far_end #(
           return 1'b0;
         if (vc_eligible(vc)) begin
           int id = source[SEND_DIRECTION][vc].pop_front();
-          packet_handed[id] = 1'b1;
+          hand_packet(id);
           credit_charged[vc] = 12'(credit_charged[vc] + packet_length[id] + 1);
           credit_words_total[vc] += packet_length[id] + 1;
           frame_id[tx_next % 8] = id;

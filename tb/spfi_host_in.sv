@@ -55,7 +55,7 @@ module spfi_host_in (
       int vc = (next_vc + step) % VC_COUNT;
       if (source[UPSTREAM][vc].size() > 0) begin
         current_id = source[UPSTREAM][vc].pop_front();
-        packet_handed[current_id] = 1'b1;
+        hand_packet(current_id);
         position = 0;
         next_vc = (vc + 1) % VC_COUNT;
         return 1'b1;

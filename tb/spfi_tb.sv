@@ -673,6 +673,21 @@ module spfi_tb;
     if (far.fct_words_total[VC_COUNT - 3] < 4096 || far.credit_words_total[VC_COUNT - 3] < 4096)
       bench_error($sformatf("credits: VC %0d counts did not wrap (%0d granted, %0d spent)", VC_COUNT - 3,
                             far.fct_words_total[VC_COUNT - 3], far.credit_words_total[VC_COUNT - 3]));
+
+    // Seven-word packets a few microseconds apart on one VC, so that each raises the count by 8 and
+    // every second one changes only bit 3 of it. Each must bring its FCT promptly, which the far end
+    // times, and not only when the VC next falls due.
+    begin
+      int timed_before = far.fct_waits_timed;
+      for (int i = 0; i < 12; i++) begin
+        void'(new_packet(DOWNSTREAM, 1, 7));
+        #(2500.0 + 130.0 * i);
+      end
+      wait_drained("credits, seven-word packets", 20);
+      if (far.fct_waits_timed - timed_before < 10)
+        bench_error($sformatf("credits: %0d of 12 seven-word packets had their FCT timed",
+                              far.fct_waits_timed - timed_before));
+    end
     expect_counter(REG_CREDIT_ERRORS, "CREDIT_ERRORS", 1'b0);
     check_restart_losses(1);
   endtask
@@ -1421,6 +1436,8 @@ module spfi_tb;
              delivered_words[DOWNSTREAM]);
     $display("allowed losses: upstream %p, downstream %p", lost_packets[UPSTREAM], lost_packets[DOWNSTREAM]);
     $display("longest FCT interval of a VC while the link ran: %0.0f ns", far.longest_fct_gap_ns);
+    $display("longest wait for a changed FCT count: %0.0f ns, %0d counts timed", far.longest_fct_wait_ns,
+             far.fct_waits_timed);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1441,6 +1458,7 @@ module spfi_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($urandom(seed));
     far.fct_refresh_limit_ns = 1024 * core_period_ns + 16 * PHY_PERIOD_NS;
+    far.fct_prompt_limit_ns = 8 * VC_COUNT * core_period_ns + 16 * PHY_PERIOD_NS;
     $readmemh("tests/cases/encode_8b10b.hex", encode_table);
     $readmemh("tests/cases/decode_8b10b.hex", decode_table);
     check_code_tables();

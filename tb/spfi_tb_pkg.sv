@@ -60,6 +60,7 @@ package spfi_tb_pkg;
   localparam int VC_NUMBERS = 16;
   int          expected [2][VC_NUMBERS][$];
   int          source [2][VC_NUMBERS][$];
+  int          handed_words [2][VC_NUMBERS] = '{default: '{default: 0}};
   longint      delivered_words [2] = '{0, 0};
   int          delivered_packets [2] = '{0, 0};
   int          lost_packets [2][LOSS_REASONS] = '{default: '{default: 0}};
@@ -235,6 +236,19 @@ package spfi_tb_pkg;
     return {4'(packet_vc[id]), 6'b0, 6'(packet_length[id] - 1)};
   endfunction
 
+  // Words that a packet costs in its VC's region stay counted from the time it is handed to a sender
+  // until the scoreboard takes it off its queue, delivered or lost
+  function automatic void hand_packet(int id);
+    packet_handed[id] = 1'b1;
+    handed_words[packet_direction[id]][packet_vc[id]] += packet_length[id] + 1;
+  endfunction
+
+  function automatic void retire_packet(int direction, int vc);
+    int id = expected[direction][vc].pop_front();
+    if (packet_handed[id])
+      handed_words[direction][vc] -= packet_length[id] + 1;
+  endfunction
+
   function automatic int new_packet(int direction, int vc, int length);
     int id = packet_vc.size();
     packet_vc.push_back(vc);
@@ -324,18 +338,18 @@ package spfi_tb_pkg;
       if (packet_may_lose[id] == LOSS_NONE) begin
         bench_error($sformatf("%s VC %0d: got %0d words starting %08h, expected packet %0d of %0d words",
                               name, vc, length, staged[direction][0], id, packet_length[id]));
-        void'(expected[direction][vc].pop_front());
+        retire_packet(direction, vc);
         return;
       end
       lost_packets[direction][loss_blame(id)]++;
-      void'(expected[direction][vc].pop_front());
+      retire_packet(direction, vc);
     end
     if (expected[direction][vc].size() == 0) begin
       bench_error($sformatf("%s VC %0d: unexpected packet of %0d words starting %08h",
                             name, vc, length, staged[direction][0]));
       return;
     end
-    void'(expected[direction][vc].pop_front());
+    retire_packet(direction, vc);
     delivered_packets[direction]++;
     delivered_words[direction] += length;
   endfunction
