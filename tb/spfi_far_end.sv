@@ -73,6 +73,8 @@ module spfi_far_end #(
   int     restarts_after_sof = 0;
   int     sof_repeats_made = 0;
   int     stale_nacks_sent = 0;
+  int     chip_frames_ahead = 0;
+  int     chip_frames_at_clear = 0;
   int     max_credit_count [VC_COUNT] = '{default: 0};
   longint credit_words_total [VC_COUNT] = '{default: 0};
   longint fct_words_total [VC_COUNT] = '{default: 0};
@@ -187,6 +189,8 @@ module spfi_far_end #(
   endfunction
 
   function automatic void clear_link_state();
+    chip_frames_at_clear = chip_frames_ahead;
+    chip_frames_ahead = 0;
     for (int i = 0; i < in_flight(); i++) begin
       allow_loss(frame_id[8'(tx_oldest + i) % 8], LOSS_LINK_RESTART);
       lost_frames++;
@@ -252,6 +256,8 @@ module spfi_far_end #(
       fail_frame();
     if (resend_watch && seq == resend_watch_end)
       resend_watch = 1'b0;
+    if (int'(8'(seq - rx_expected)) < 128 && int'(8'(seq - rx_expected)) >= chip_frames_ahead)
+      chip_frames_ahead = int'(8'(seq - rx_expected)) + 1;
     if (seq == rx_expected) begin
       receive_mode = RECEIVE_ACCEPT;
       rx_vc = int'(word[11:8]);
@@ -309,6 +315,8 @@ module spfi_far_end #(
     received_vc_log.push_back(rx_vc);
     received_time_log.push_back($realtime);
     rx_expected++;
+    if (chip_frames_ahead > 0)
+      chip_frames_ahead--;
     receive_mode = RECEIVE_IDLE;
     nack_outstanding = 1'b0;
     queue_ack(rx_seq);

@@ -830,6 +830,38 @@ module spfi_tb;
       bench_error($sformatf("%0d packets lost to two host-out resets", lost_packets[DOWNSTREAM][LOSS_HOST_OUT_RESET]));
   endtask
 
+  // The far end drops the chip's end words before the link reset, so it commits none of the frames
+  // and the chip fills its window. Every frame in flight is then lost, and LOST_FRAMES must count
+  // exactly the frames that the far end saw started past the last one it committed.
+  task automatic lost_frames_at_link_reset(int phase);
+    logic [31:0] lost_frames;
+    for (int vc = 0; vc < VC_COUNT; vc++)
+      queue_packets(UPSTREAM, vc, 2, 1, 64);
+    far.fault_kind[1] = WORD_EOF;
+    far.fault_type[1] = FAULT_DROP;
+    far.fault_skip[1] = 0;
+    far.fault_count[1] = 1 << 20;
+    for (int i = 0; i < 400 && far.chip_frames_ahead < MAX_IN_FLIGHT; i++)
+      #50;
+    if (far.chip_frames_ahead != MAX_IN_FLIGHT)
+      bench_error($sformatf("lost frames: the chip has %0d frames in flight before the link reset, expected %0d",
+                            far.chip_frames_ahead, MAX_IN_FLIGHT));
+    #(500.0 + 0.97 * phase);
+    fork
+      link_reset("walking phase");
+      begin
+        wait_far_state(FAR_ANSWER, "walking phase link reset");
+        far.fault_count[1] = 0;
+        far.fault_kind[1] = -1;
+      end
+    join
+    wait_link_up("after link reset");
+    spi_read(REG_LOST_FRAMES, lost_frames);
+    if (int'(lost_frames[15:0]) != far.chip_frames_at_clear)
+      bench_error($sformatf("lost frames: LOST_FRAMES reads %0d after a link reset with %0d frames in flight",
+                            lost_frames[15:0], far.chip_frames_at_clear));
+  endtask
+
   task automatic test_resets_min();
     int link_resets = 0;
     start_chip();
@@ -848,10 +880,8 @@ module spfi_tb;
       host_in_reset("walking phase");
       #(500.0 + 1.21 * phase);
       host_out_reset("walking phase");
-      #(500.0 + 0.97 * phase);
-      link_reset("walking phase");
+      lost_frames_at_link_reset(phase);
       link_resets++;
-      wait_link_up("after link reset");
 
       // Shortest ready pulses
       #(1000.0 + 2.1 * phase);
