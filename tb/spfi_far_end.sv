@@ -75,6 +75,8 @@ module spfi_far_end #(
   int     stale_nacks_sent = 0;
   int     chip_frames_ahead = 0;
   int     chip_frames_at_clear = 0;
+  bit     eof_damage_open = 1'b0;
+  logic [7:0] eof_damage_seq = 8'd0;
   int     max_credit_count [VC_COUNT] = '{default: 0};
   longint credit_words_total [VC_COUNT] = '{default: 0};
   longint fct_words_total [VC_COUNT] = '{default: 0};
@@ -191,6 +193,7 @@ module spfi_far_end #(
   function automatic void clear_link_state();
     chip_frames_at_clear = chip_frames_ahead;
     chip_frames_ahead = 0;
+    eof_damage_open = 1'b0;
     for (int i = 0; i < in_flight(); i++) begin
       allow_loss(frame_id[8'(tx_oldest + i) % 8], LOSS_LINK_RESTART);
       lost_frames++;
@@ -332,6 +335,8 @@ module spfi_far_end #(
     if (is_nack && int'(8'(tx_oldest - value)) >= 1 && int'(8'(tx_oldest - value)) <= 128)
       bench_error($sformatf("far end: NACK %0d names a frame already acknowledged (oldest in flight %0d)",
                             value, tx_oldest));
+    if (eof_damage_open && int'(8'(value - eof_damage_seq)) < 128 && (!is_nack || value != eof_damage_seq))
+      eof_damage_open = 1'b0;
     if (offset > limit)
       return;
     if (is_nack) begin
@@ -892,6 +897,8 @@ module spfi_far_end #(
       damage_eof[0]--;
       faulty = 1'b1;
       fault = FAULT_DAMAGE;
+      eof_damage_open = 1'b1;
+      eof_damage_seq = frame_seq;
     end
     if (faulty) begin
       faults_out[kind]++;

@@ -427,8 +427,10 @@ module spfi_tb;
     far.retry_timeout = 300;
 
     // One drop and one damage of every kind, each way, in traffic. A NACK is due only after an error,
-    // so for NACK words an end word is damaged on the other path first, and again until the NACK fault
-    // has been made. Alignment words come every 256 words, so few of them are skipped.
+    // so for NACK words an end word is damaged on the other path first. The next one is damaged only
+    // once the receiver of the last one has taken a good frame again, because a receiver sends one
+    // NACK per error until then, so a damage before that would bring no NACK. Alignment words come
+    // every 256 words, so few of them are skipped.
     foreach (kinds[k])
       for (int fault = 0; fault < 2; fault++) begin
         bit sparse = kinds[k] == WORD_NACK || kinds[k] == WORD_ALIGN;
@@ -438,14 +440,16 @@ module spfi_tb;
           far.fault_skip[path] = sparse ? $urandom_range(1) : $urandom_range(6);
           far.fault_count[path] = 1;
         end
-        for (int step = 0; step < 60 && (far.fault_count[0] != 0 || far.fault_count[1] != 0); step++) begin
-          if (kinds[k] == WORD_NACK && step % 4 == 0) begin
-            far.damage_eof[0] = far.fault_count[1] != 0;
-            far.damage_eof[1] = far.fault_count[0] != 0;
+        for (int step = 0; step < 600 && (far.fault_count[0] != 0 || far.fault_count[1] != 0); step++) begin
+          if (kinds[k] == WORD_NACK) begin
+            if (far.fault_count[1] != 0 && far.damage_eof[0] == 0 && !far.eof_damage_open)
+              far.damage_eof[0] = 1;
+            if (far.fault_count[0] != 0 && far.damage_eof[1] == 0 && !far.nack_outstanding)
+              far.damage_eof[1] = 1;
           end
           if (unsent_packets(UPSTREAM) == 0 && unsent_packets(DOWNSTREAM) == 0)
             queue_both(0, VC_COUNT - 1, per_vc(1), 1, 24);
-          #1000;
+          #100;
         end
         far.damage_eof = '{0, 0};
         for (int path = 0; path < 2; path++)
