@@ -222,3 +222,13 @@ Faults found later
        word rate had locked to the scan, so that the same VCs were passed over,
        is inferred from this result and was not traced cycle by cycle.
      - bench ``credits`` and every other run (the far end's FCT interval check)
+   * - F6
+     - A changed receive count must leave within 8 x ``VC_COUNT`` core cycles.
+       If every VC drains one-word packets without a pause, the FCT scan, which
+       visits one VC a cycle, could fall into step with the FCT word rate and pass
+       the same VC over until it falls due, which can take up to 512 core cycles.
+       This is found by reasoning on ``dll_fct``. No bench run shows it.
+     - low
+     - Open. The bench's FCT promptness check would fail on such a run, but no
+       run drains every VC in that pattern.
+     - none yet
