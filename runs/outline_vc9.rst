@@ -61,7 +61,10 @@ Placement on the new outline
      - eight
      - eight of 1022 flops
 
-The floorplan check passes on ``o1``, with its utilization row now met. The
+CI's placement of the 375-row outline (commit a1bbf6c) read clk_core +0.04 ns
+(the qos account), the ready bound +0.15 ns, an overflow estimate of 12
+(Metal3 11) and 49.1% utilization at placement, with chains of 1022 flops.
+The floorplan check passes on both, with its utilization row now met. The
 overflow estimate at placement rose on the taller core, and the congestion map
 was not read for this record. Detailed routing, GDS and sign-off were not run
 on the new outline.

@@ -155,3 +155,12 @@ six-thread runs of the same inputs.
      - 707
      - not run
      - 859,668
+   * - outline_vc9 (CI rehearsal, 375 rows, four threads)
+     - a1bbf6c
+     - placement
+     - +0.04 (clk_core, qos account); ready bound +0.15
+     - 0
+     - not judged before the tree
+     - 12
+     - not run
+     - 860,691

@@ -1,65 +1,77 @@
 # SpFi chip
 
 The SpFi chip connects a processor's two 16-bit host ports to a four-lane
-SpaceFibre link in IHP SG13G2. It holds the pad ring, eight virtual channels
+SpaceFibre link in IHP SG13G2. It holds the pad ring, nine virtual channels
 buffered in four TX and four RX two-port SRAMs, a QoS scheduler, a data link
 layer that frames, acknowledges and retries from a ninth SRAM, a lane layer with
 8b/10b coding and deskew, and an SPI register bank, all around a black-box SerDes
 PHY in the north-east corner. The chip is one flat level, `spfi_chip`.
 
-![Placement at eight VCs](doc/images/placed_rtl_timing_vc8.png)
+![Placement at nine VCs](doc/images/placed_outline_vc9.png)
 
-The picture is the placement of commit 71240aa at eight VCs (run
-`place_rtl_timing_vc8`): the host band along the south pads, the logic between
-the two SRAM rows, and the PHY in the north-east corner with its keep-out.
+The picture is CI's placement of commit a1bbf6c at nine VCs on the frozen
+4360 x 2132 um outline (run `outline_vc9`): the host band along the south
+pads, the logic between the two SRAM rows, and the PHY in the north-east corner
+with its keep-out.
 
 ## State
 
 This is a trial netlist with a first pass through routing, and it is **not
-signed off**. Figures below come from commit 9384f8a (design, bench and flow
-to placement, as CI runs them) unless the table names another run; later
-commits change only records and lists.
+signed off**. Figures below come from commit a1bbf6c (design, bench and flow to
+placement, as CI runs them) unless the table names another run; later commits
+change only the bench's checks, records and lists.
+
+**RTL freeze** is declared at commit 865418c, which sets `VC_COUNT` to 9.
+From there on an RTL change needs a reason from a report, a review or a
+failing test. The outline follows from it: the cell area after global route at
+nine VCs (1,003,126 um2, run `outline_vc9`) plus the growth that detailed
+routing and the ECO gave in the second pass (2,668 um2) is 1,005,794 um2, and
+with the SRAMs and the PHY (1,663,051 um2) at 52% the core needs 375 rows of
+3.78 um on its 3629.28 um width. The die is 4360 um wide, set by the south pad
+row, and 2132 um high (doc/spec.rst, Floorplan).
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| sustained payload | at most 256 core cycles per 100 words | 244 | bench `workload` |
+| sustained payload | at most 256 core cycles per 100 words | 249 | bench `workload` |
 | ACK latency | at most 30 core cycles | 17 | bench `ack_latency` |
 | bench runs | every run passes | 12 of 12 | `signoff run --only design,bench` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | `signoff run --only mutants` |
-| coverage | 90% of lines and of branches | 99.47% of lines, 98.66% of branches | `signoff run --only coverage` |
-| clk_core WNS at placement, slow corner | -0.42 ns or better (trial bar) | +0.12 ns | `make -C flow place` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 20 of 20 (27 of 30 with the bench of 88e2d58) | `signoff run --only mutants` |
+| coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `signoff run --only coverage` |
+| synthesized cells | about 31,000 planned, 62,000 ceiling | 30,962 at nine VCs (8: 28,247, 10: 32,323, 11: 34,065) | `make -C flow synth` |
+| clk_core WNS at placement, slow corner | -0.42 ns or better (trial bar) | +0.04 ns | `make -C flow place` |
 | PHY `ready` crossing bound | 8.333 ns | met by 0.15 ns at placement | `make -C flow place` |
-| global-route overflow | none | 1,377 estimated at placement; none at global route in the first pass | `make -C flow place`, `pass1_vc8` |
-| utilization (cells, SRAMs and PHY over the core) | 52% | 53.2% at placement | `make -C flow place` |
-| synthesized cells | about 31,000 planned, 62,000 ceiling | 28,289 at eight VCs | `make -C flow synth` |
-| scan chains | eight | eight, 992 to 993 flops | `make -C flow check` |
+| global-route overflow | none | 12 estimated at placement; none at global route on the earlier outline | `make -C flow place`, `outline_vc9` |
+| utilization (cells, SRAMs and PHY over the core) | 52% | 49.1% at placement, 51.88% with the routed area estimate | `make -C flow check`, `outline_vc9` |
+| scan chains | eight | eight of 1022 flops | `make -C flow check` |
+| clk_core at global route, nine VCs | setup and hold met | -0.09 ns setup, -0.38 ns hold (estimates) | `outline_vc9` |
 | routed timing, first pass | setup and hold met | clk_core -7.37 ns, hold -1.12 ns (extracted, func, slow) | `signoff_pass1`, RTL of 134f545 |
 
 Closed: the specification, interface and design review documents, the Murphi
 models (`make model`) and every counterexample as a directed bench case, the
-Python reference model, every RTL unit at full size, the PHY views, the SDCs of
-the three modes, the flow from synthesis through placement, clock trees, global
-and detailed routing, fill, seal ring and GDS, `signoff --early` on the placed
-database, and the project's own checks (scripts/checks.mk: scan shift,
-four-state reset, utilization, keep-outs, IR at the PHY, floorplan, interface
-timing), each seen to fail once on a bad input (runs/own_checks.rst). Every
-bench run passes, and coverage and mutants meet their bars and run in CI.
+Python reference model, every RTL unit at full size, `VC_COUNT` at the setting
+nearest 31,000 cells, the PHY views, the SDCs of the three modes, the flow from
+synthesis through placement, clock trees, global and detailed routing, fill,
+seal ring and GDS, `signoff --early` on the placed database, and the project's
+own checks (scripts/checks.mk: scan shift, four-state reset, utilization,
+keep-outs, IR at the PHY, floorplan, interface timing), each seen to fail once
+on a bad input (runs/own_checks.rst). Every bench run passes, coverage and
+mutants meet their bars and run in CI, and RTL freeze and the outline are
+declared.
 
 Open, each listed in signoff/pending with its figure:
-- `VC_COUNT` stays at eight (28,289 cells). Ten VCs come nearest the planned
-  31,000, and the switch waits for the loss accounting of the `resets_min` run
-  and clk_core timing at ten.
-- Placement overflows at the Metal4 estimate and utilization is 53.2%, against
-  52%. The core height is set at RTL freeze.
+- Placement on the frozen outline estimates 12 overflows.
 - The first pass to GDS ran on the RTL of commit 134f545 (runs/pass1_vc8.rst),
   and one whole sign-off run on it (runs/signoff_pass1.rst) found a VDD to
   VDDA short where the core ring crosses the PHY's supply connection, setup
   and hold misses, clock skew at the host ports, and a netlist that six checks
-  could not read (fixed since). Its DRC result is not recorded. The current RTL
-  has not been through the tree and routing.
-- Design review item F5: one long FCT gap in the `credits` run, within its bound
-  but not yet explained.
-- Not yet declared: RTL freeze and the outline it sets.
+  could not read (fixed since). Its DRC result is not recorded. The frozen RTL
+  has not been through detailed routing, and the frozen outline not through the
+  tree.
+- Design review item F6: under one-word draining on every VC, the FCT scan could
+  hold a changed count back beyond its bound. Found by reasoning, not by a run.
+- Mutant survivors that no pin shows (tb/README.rst): the link reset write
+  while busy, the dll_tx output register's load, and the clock gates'
+  test-enable reset term.
 
 ## Tools
 
