@@ -32,7 +32,9 @@ proc add_rect {wire layer_name x0 y0 x1 y1} {
 }
 
 # A square stack of via arrays from one layer to another, with a patch of
-# metal on each layer between
+# metal on every layer. The wires end at the stack's centre, so without the
+# patches at both ends half of each end array's enclosures stood alone (M3.b,
+# M3.d, TM2.a and TM2.b in the first pass).
 proc add_via_stack {wire x y layers} {
   global tech analog_wire_width via_arrays
   set half [expr {[ord::microns_to_dbu $analog_wire_width] / 2}]
@@ -47,9 +49,9 @@ proc add_via_stack {wire x y layers} {
         odb::dbSBox_create $wire $via [expr {$x + $first + $column * $step}] [expr {$y + $first + $row * $step}] STRIPE
       }
     }
-    if {$i > 0} {
-      add_rect $wire $lower [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
-    }
+  }
+  foreach layer_name $layers {
+    add_rect $wire $layer_name [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
   }
 }
 
@@ -142,6 +144,55 @@ foreach pad_name $phy_supply_pads {
     add_rect $wire Metal4 [expr {$x - $half_width}] [expr {$y0 - $half_width}] [expr {$x + $half_width}] [expr {$y1 + $half_width}]
     add_via_stack $wire $x $y1 {Metal4 Metal5 TopMetal1 TopMetal2}
     add_rect $wire TopMetal2 [lindex $target 0] [expr {$y1 - $half_width}] $x [expr {$y1 + $half_width}]
+  }
+}
+
+# pdngen joins the core ring to the core supply pins of every pad, including
+# the PHY's own pads, whose analog supply wires must cross the same gap. A ring
+# strap that meets an analog wire on its own layer is removed with its vias,
+# since the pad ring carries VDD and VSS through that pad from its neighbours
+# anyway. Such a strap shorted VDD to VDDA on TopMetal2 east of the PHY.
+set analog_shapes {}
+foreach net_name {VDDA VSSA} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        lappend analog_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set core [$block getCoreArea]
+set clearance [ord::microns_to_dbu $analog_clearance]
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    set removed {}
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] != "STRIPE" ||
+          ([$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
+           [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax])} {
+        continue
+      }
+      foreach shape $analog_shapes {
+        lassign $shape layer_name x0 y0 x1 y1
+        if {$layer_name == [[$box getTechLayer] getName] &&
+            [$box xMin] < $x1 + $clearance && [$box xMax] > $x0 - $clearance &&
+            [$box yMin] < $y1 + $clearance && [$box yMax] > $y0 - $clearance} {
+          lappend removed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          break
+        }
+      }
+    }
+    foreach box [$wire getWires] {
+      foreach strap $removed {
+        lassign $strap x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          puts "Removed $net_name pad strap at [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] um, [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]"
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
   }
 }
 

@@ -202,6 +202,7 @@ set sram_strap_offset 5.0
 # TopVia1 0.42 um on 0.84 um, TopVia2 0.9 um on 1.96 um.
 set phy_supply_pads {u_pad_phy_vdda_0 u_pad_phy_vssa_0 u_pad_phy_vdda_1 u_pad_phy_vssa_1}
 set analog_wire_width 4.0
+set analog_clearance 2.0
 set analog_jog_offsets {VDDA 6.0 VSSA 14.0}
 set via_arrays {
   Metal3 {Via3_s 6 0.6}
