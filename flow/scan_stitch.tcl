@@ -5,23 +5,37 @@ set block [ord::get_db_block]
 set scan_masters [dict values $scan_flop_map]
 
 # The tree that clocks a net: back through clock gates, buffers and inverters
-# to the pad, mux or macro pin that starts it
+# to the pad, mux or macro pin that starts it. A net behind an odd number of
+# inverters is the falling edge of that tree, and counts as a tree of its own.
 proc clock_root {net} {
+  set inverted 0
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver == "NULL"} {
-      return [$net getName]
+      break
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_*lgcp_* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+    } elseif {[string match sg13g2_buf_* $master]} {
       set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+      set inverted [expr {!$inverted}]
     } else {
-      return [$net getName]
+      break
     }
   }
+  return [expr {$inverted ? "[$net getName] falling" : [$net getName]}]
+}
+
+proc tree_name {root} {
+  return [lindex $root 0]
+}
+
+proc falling {root} {
+  return [expr {[llength $root] > 1}]
 }
 
 proc flop_root {inst} {
@@ -54,10 +68,24 @@ foreach pad $scan_in_pads {
   lappend heads $head
 }
 
+# Chain tails
+# Each chain ends on the register that drives its scan-out pad, so the last
+# flop of a chain is a port register on the hout_refclk tree in both modes.
+set tails {}
+foreach mux_pad $scan_out_pads {
+  set mux [$block findInst scan_out_mux_[string range $mux_pad 6 end]]
+  set driver [[[$mux findITerm A0] getNet] getFirstOutput]
+  set tail ""
+  if {$driver != "NULL" && [[[$driver getInst] getMaster] getName] in $scan_masters} {
+    set tail [$driver getInst]
+  }
+  lappend tails $tail
+}
+
 # Serpentine over the die, cut into equal stripes below
 set entries {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters || $inst in $heads} {
+  if {[[$inst getMaster] getName] ni $scan_masters || $inst in $heads || $inst in $tails} {
     continue
   }
   set box [$inst getBBox]
@@ -108,6 +136,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   lappend members {*}$core_flops
 
+  set tail [lindex $tails $chain]
+  if {$tail != ""} {
+    lappend members $tail
+  }
+
   # A chain must not end on a synchronizer's first stage, so the last
   # other flop of the same tree moves to the end.
   set last [lindex $members end]
@@ -127,12 +160,19 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous_flop ""
   set previous_root ""
   set lockups 0
+  # A lockup latch goes at every change of tree, and between a rising-edge
+  # flop and a falling-edge one of the same tree, which would otherwise take
+  # the bit in the same cycle. From a falling edge to a rising one the half
+  # cycle between them covers any skew, and a latch there would add a cycle.
   foreach flop $members {
     set root [flop_root $flop]
-    if {$previous_flop != "" && $root != $previous_root} {
-      if {$root != $core_root && $previous_root != $core_root} {
-        incr unbounded
-      }
+    set tree [tree_name $root]
+    set previous_tree [tree_name $previous_root]
+    if {$previous_flop != "" && $tree != $previous_tree && $tree != [tree_name $core_root] &&
+        $previous_tree != [tree_name $core_root]} {
+      incr unbounded
+    }
+    if {$previous_flop != "" && $root != $previous_root && !([falling $previous_root] && ![falling $root])} {
       set name scan_lockup_${chain}_$lockups
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie [odb::dbInst_create $block $tie_master ${name}_tie]

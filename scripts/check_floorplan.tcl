@@ -267,23 +267,29 @@ proc scan_sinks {net} {
   return $sinks
 }
 
-# The tree that clocks a flop: back through clock gates, buffers and inverters
+# The tree that clocks a flop: back through clock gates, buffers and inverters.
+# Behind an odd number of inverters the flop takes the falling edge.
 proc clock_root {net} {
+  set inverted 0
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver == "NULL"} {
-      return [$net getName]
+      break
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_*lgcp_* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+    } elseif {[string match sg13g2_buf_* $master]} {
       set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+      set inverted [expr {!$inverted}]
     } else {
-      return [$net getName]
+      break
     }
   }
+  return [expr {$inverted ? "[$net getName] falling" : [$net getName]}]
 }
 
 # Repair may resize a scan flop to another drive of the same kind
@@ -329,7 +335,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     if {[[$next getMaster] getName] in $scan_masters} {
       set next_root [clock_root [[$next findITerm CLK] getNet]]
-      if {$root != "" && $next_root != $root && !$latched} {
+      # From a falling edge to a rising one no latch is needed
+      if {$root != "" && $next_root != $root && !$latched &&
+          !([llength $root] > 1 && [llength $next_root] == 1)} {
         incr unlatched
       }
       set root $next_root
