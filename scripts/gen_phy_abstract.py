@@ -2,6 +2,7 @@
 """Writes the GDS abstract of serdes_phy from its LEF."""
 
 import argparse
+import math
 from pathlib import Path
 
 import klayout.db as db
@@ -16,6 +17,8 @@ LABEL = 25
 NOFILL = 23
 FRONT_END = {"Activ": 1, "GatPoly": 5}
 OUTLINE = (189, 4)
+NOFILL_TILE = 399.0
+NOFILL_GAP = 1.0
 
 
 def read_lef(path):
@@ -82,9 +85,22 @@ def main():
             centre = box(rect).center()
             cell.shapes(layout.layer(number, LABEL)).insert(db.DText(pin, db.DTrans(centre.x, centre.y)))
 
-    # Fill stays out of the whole block, on every layer that the kit fills
+    # Fill stays out of the whole block, on every layer that the kit fills.
+    # A GatPoly no-fill shape may be at most 400 um on a side (GFil.i), so
+    # that layer's is drawn in tiles with 1 um between them.
     for number in list(FRONT_END.values()) + list(LAYERS.values()):
-        cell.shapes(layout.layer(number, NOFILL)).insert(box((0.0, 0.0, *size)))
+        if number == FRONT_END["GatPoly"]:
+            columns = math.ceil(size[0] / NOFILL_TILE)
+            rows = math.ceil(size[1] / NOFILL_TILE)
+            for column in range(columns):
+                for row in range(rows):
+                    x0 = size[0] * column / columns + (NOFILL_GAP / 2 if column else 0)
+                    x1 = size[0] * (column + 1) / columns - (NOFILL_GAP / 2 if column < columns - 1 else 0)
+                    y0 = size[1] * row / rows + (NOFILL_GAP / 2 if row else 0)
+                    y1 = size[1] * (row + 1) / rows - (NOFILL_GAP / 2 if row < rows - 1 else 0)
+                    cell.shapes(layout.layer(number, NOFILL)).insert(box((x0, y0, x1, y1)))
+        else:
+            cell.shapes(layout.layer(number, NOFILL)).insert(box((0.0, 0.0, *size)))
 
     for layer, rect in obstructions:
         if layer not in LAYERS:
