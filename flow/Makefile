@@ -86,10 +86,11 @@ $(RESULT_DIR)/3_place.odb: $(RESULT_DIR)/3_place.inputs
 	$(OPENROAD) -log $(RESULT_DIR)/3_place.log $(FLOW_DIR)/place.tcl
 
 $(RESULT_DIR)/4_cts.inputs: $(RESULT_DIR)/3_place.odb FORCE
-	$(call stamp,$(STAGE_TCL) $(FLOW_DIR)/cts.tcl $< $(SDC_FILE) $(PHY_CORNER_VIEWS))
+	$(call stamp,$(STAGE_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_trees.tcl $(FLOW_DIR)/test_hold.tcl $< $(SDC_FILE) $(PROJECT_DIR)/constraints/capture.sdc $(PHY_CORNER_VIEWS))
 
 $(RESULT_DIR)/4_cts.odb: $(RESULT_DIR)/4_cts.inputs
 	$(OPENROAD) -log $(RESULT_DIR)/4_cts.log $(FLOW_DIR)/cts.tcl
+	$(OPENROAD) -log $(RESULT_DIR)/4_cts_test_hold.log $(FLOW_DIR)/test_hold.tcl
 
 $(RESULT_DIR)/5_1_grt.inputs: $(RESULT_DIR)/4_cts.odb FORCE
 	$(call stamp,$(STAGE_TCL) $(FLOW_DIR)/grt.tcl $< $(SDC_FILE) $(PHY_CORNER_VIEWS))

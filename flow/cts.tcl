@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/load.tcl
 source $flow_dir/host_band.tcl
+source $flow_dir/clock_trees.tcl
 set_thread_count $thread_count
 
 read_db $result_dir/3_place.odb
@@ -30,8 +31,21 @@ clock_tree_synthesis \
 claim_host_band
 detailed_placement
 
-# Constraints again, with every clock propagated
+# Port register branches, leaf balancing and test-mode feeds, on placement
+# parasitics with every clock propagated
+set port_leaves [build_port_branches]
 read_constraints 1
+estimate_parasitics -placement
+foreach clock_name $balance_clocks {
+  balance_leaves $clock_name $port_leaves
+  estimate_parasitics -placement
+}
+align_port_branches
+estimate_parasitics -placement
+feed_test_inputs
+repair_clock_slew
+claim_host_band
+detailed_placement
 estimate_parasitics -placement
 tee -file $result_dir/4_cts_skew.rpt {report_clock_skew}
 

@@ -26,9 +26,15 @@ proc read_constraints {tree_built} {
   }
 
   # Repair sees scan_en free, so that shift paths between neighbours on a
-  # chain get hold repair. The reports hold it at 0 again.
+  # chain get hold repair, and so that the enable's net of several thousand
+  # loads is buffered. The reports hold it at 0 again. Its own paths are
+  # false here, because every mode of the sign-off holds it constant: timed
+  # against clk_core, the enable's tree read 3.4 ns short of setup and of
+  # hold after the clock trees, and repair spent minutes and hundreds of
+  # delay cells on it for nothing.
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock clk_core [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 
   # With both corners in one session the forwarded clock's latency comes from
   # the fast corner while its data is slow, so hout_data read 3.4 ns short of

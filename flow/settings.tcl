@@ -45,6 +45,7 @@ set typical_libs [list \
 set corners {slow fast}
 
 set sdc_file $::env(SDC_FILE)
+set test_sdc_file $project_dir/constraints/capture.sdc
 
 # Synthesis
 set vc_count $::env(VC_COUNT)
@@ -276,6 +277,52 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
+
+# Port register clocks: a branch of their own from each host clock mux, one
+# leaf buffer for each group of registers along the pad row
+set host_input_pads {
+  u_pad_hin_data_0 u_pad_hin_data_1 u_pad_hin_data_2 u_pad_hin_data_3
+  u_pad_hin_data_4 u_pad_hin_data_5 u_pad_hin_data_6 u_pad_hin_data_7
+  u_pad_hin_data_8 u_pad_hin_data_9 u_pad_hin_data_10 u_pad_hin_data_11
+  u_pad_hin_data_12 u_pad_hin_data_13 u_pad_hin_data_14 u_pad_hin_data_15
+  u_pad_hin_valid u_pad_hout_ready
+}
+set host_output_pads {
+  u_pad_hout_data_0 u_pad_hout_data_1 u_pad_hout_data_2 u_pad_hout_data_3
+  u_pad_hout_data_4 u_pad_hout_data_5 u_pad_hout_data_6 u_pad_hout_data_7
+  u_pad_hout_data_8 u_pad_hout_data_9 u_pad_hout_data_10 u_pad_hout_data_11
+  u_pad_hout_data_12 u_pad_hout_data_13 u_pad_hout_data_14 u_pad_hout_data_15
+  u_pad_hout_valid u_pad_hin_ready
+}
+set port_clock_muxes {u_core.u_hin_clk_mux.u_cell u_core.u_hout_clk_mux.u_cell}
+set port_clock_root_buffer sg13g2_buf_16
+set port_clock_leaf_buffer sg13g2_buf_8
+set port_clock_group_size 4
+set port_clock_align {u_core.u_hin_clk_mux.u_cell hin_clk}
+set port_clock_align_margin 0.3
+
+# Leaves whose registers arrive more than the tolerance ahead of this share
+# of the domain's registers are delayed. Delay cells, each with its rough
+# delay at the slow corner, from the longest.
+set balance_clocks {clk_core hin_clk}
+set balance_percentile 0.5
+set balance_tolerance 0.2
+set delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.14}
+
+# In the test modes each domain mux passes clk_core. Its test input is fed
+# so that the domain's registers arrive with clk_core's.
+set test_clock_muxes {
+  u_core.u_hin_clk_mux.u_cell hin_clk
+  u_core.u_hout_clk_mux.u_cell hout_refclk
+  u_core.u_spi_clk_mux.u_cell spi_sclk
+  u_core.u_phy_clk_mux.u_cell phy_clk
+}
+set clock_slew_limit 0.13
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set test_feed_buffer sg13g2_buf_16
+set feed_spacing 700.0
+set feed_delay_per_mm 0.3
+set feed_tolerance 0.2
 
 # Timing repair at both corners. Hold gets 50 ps of margin on top of the
 # SDC's hold uncertainty, since extraction after routing moves it.
