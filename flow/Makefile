@@ -43,7 +43,7 @@ grt: $(RESULT_DIR)/5_1_grt.odb
 route: $(RESULT_DIR)/5_2_route.odb
 final: $(RESULT_DIR)/6_final.odb
 gds: $(RESULT_DIR)/6_final.gds
-eco: $(RESULT_DIR)/7_eco.odb
+eco: $(RESULT_DIR)/7_eco.gds
 
 # Each stage depends on a stamp that holds the sha256 of its inputs. The
 # stamp is rewritten only when a hash changes, so a stage reruns when the
@@ -124,6 +124,13 @@ $(RESULT_DIR)/6_final.gds.inputs: $(RESULT_DIR)/6_final.odb $(PHY_GDS) FORCE
 
 $(RESULT_DIR)/6_final.gds: $(RESULT_DIR)/6_final.gds.inputs
 	taskset -c $(CPUS) tclsh $(FLOW_DIR)/gds.tcl > $(RESULT_DIR)/6_final_gds.log 2>&1
+
+# GDS of the ECO's database
+$(RESULT_DIR)/7_eco.gds.inputs: $(RESULT_DIR)/7_eco.odb $(PHY_GDS) FORCE
+	$(call stamp,$(FLOW_DIR)/settings.tcl $(FLOW_DIR)/gds.tcl $(FLOW_DIR)/gds.py $(RESULT_DIR)/7_eco.def $(PHY_GDS))
+
+$(RESULT_DIR)/7_eco.gds: $(RESULT_DIR)/7_eco.gds.inputs
+	GDS_STEM=7_eco taskset -c $(CPUS) tclsh $(FLOW_DIR)/gds.tcl > $(RESULT_DIR)/7_eco_gds.log 2>&1
 
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of every mode
 VIEW_DIR ?= $(RESULT_DIR)/views

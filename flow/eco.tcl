@@ -22,10 +22,34 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
+
+# test_mode is held constant in every mode, so no repair before this one
+# buffered its net, which reaches a mux at every domain root and reset
+# synchronizer and read 9.4 ns of slew after global routing. It is freed for
+# repair_design alone, since with it free clk_core would pass every mux.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move, so the wires of the others stay valid
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] == [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 claim_host_band
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # The router keeps a net's old wires, so every net on a new or resized cell
 # loses them and is routed again
@@ -49,7 +73,18 @@ foreach net $changed_nets {
 }
 puts "ECO: [llength $changed_nets] nets to route again"
 global_route -end_incremental
-detailed_route -droute_end_iter $drt_end_iteration -output_drc $result_dir/7_eco_drc.rpt -verbose 1
+set route_options [list -droute_end_iter $drt_end_iteration -output_drc $result_dir/7_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# Rerouted nets can break the antenna rules again
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas -report_file $result_dir/7_eco_antennas.rpt] == 0} {
+    break
+  }
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  check_placement
+  detailed_route {*}$route_options
+}
 
 # Fill and reports
 filler_placement $fill_cells
@@ -57,5 +92,15 @@ global_connect
 check_placement -verbose
 write_db $result_dir/7_eco.odb
 write_def $result_dir/7_eco.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[$master getType] == "CORE_SPACER" || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
+      lappend physical_only $name
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $result_dir/7_eco.v
 estimate_parasitics -global_routing
 write_timing_reports $result_dir/7_eco

@@ -1,6 +1,9 @@
 # GDS: DEF streamed with the cells' layouts, then seal ring and fill
 source [file join [file dirname [info script]] settings.tcl]
 
+# The final stage's DEF, or the ECO's when GDS_STEM names it
+set stem [expr {[info exists ::env(GDS_STEM)] ? $::env(GDS_STEM) : "6_final"}]
+
 set lef_args {}
 foreach lef [concat $tech_lef $cell_lefs] {
   lappend lef_args --lef $lef
@@ -9,7 +12,7 @@ set gds_args {}
 foreach gds $cell_gds {
   lappend gds_args --cells $gds
 }
-exec $::env(PYTHON_EXE) $flow_dir/gds.py $result_dir/6_final.def $result_dir/6_1_merged.gds \
+exec $::env(PYTHON_EXE) $flow_dir/gds.py $result_dir/$stem.def $result_dir/${stem}_merged.gds \
   --top $design --map $gds_layer_map --allow-empty $gds_allow_empty {*}$lef_args {*}$gds_args \
   >@ stdout 2>@ stderr
 
@@ -20,8 +23,8 @@ set ::env(KLAYOUT_PATH) $kit_klayout_dir
 # the die's height goes in as the width.
 exec klayout -n sg13g2 -zz -r $kit_klayout_dir/tech/scripts/sealring.py \
   -rd width=$die_height -rd height=$die_width \
-  -rd input=$result_dir/6_1_merged.gds -rd output=$result_dir/6_2_sealed.gds \
+  -rd input=$result_dir/${stem}_merged.gds -rd output=$result_dir/${stem}_sealed.gds \
   >@ stdout 2>@ stderr
 exec klayout -n sg13g2 -zz -r $kit_klayout_dir/tech/scripts/filler.py \
-  -rd output_file=$result_dir/6_final.gds {*}$fill_options $result_dir/6_2_sealed.gds \
+  -rd output_file=$result_dir/$stem.gds {*}$fill_options $result_dir/${stem}_sealed.gds \
   >@ stdout 2>@ stderr
