@@ -20,12 +20,12 @@ cases:
 flow place check gds views:
 	$(MAKE) -C flow $@ VC_COUNT=$(VC_COUNT)
 
-# From a clean checkout: the whole flow to GDS and the hand-off views, then
+# From a clean checkout: the whole flow to GDS, its ECO and the hand-off views, then
 # the sign-off command and every project script, each run whatever the one
 # before it gave
 signoff:
 	$(MAKE) -C flow clean
-	$(MAKE) -C flow views VC_COUNT=$(VC_COUNT)
+	$(MAKE) -C flow eco views VC_COUNT=$(VC_COUNT)
 	status=0; \
 	signoff run signoff/spfi_chip.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks SIGNOFF_DIR=$(SIGNOFF_OUT) || status=1; \

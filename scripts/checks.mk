@@ -3,8 +3,8 @@
 # Recipes read PIPESTATUS
 SHELL := /bin/bash
 
-CHECK_DB ?= build/flow/6_final.odb
-CHECK_GDS ?= build/flow/6_final.gds
+CHECK_DB ?= build/flow/7_eco.odb
+CHECK_GDS ?= build/flow/7_eco.gds
 SCAN_REPORT ?= $(dir $(CHECK_DB))3_place_scan.rpt
 SIGNOFF_DIR ?= build/signoff/spfi_chip
 SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics

@@ -1,10 +1,13 @@
 include = "signoff/spfi_chip.limits.toml"
 design = "design.json"
+# Every tool's time-out times four: a whole run reads a 4.36 x 2.0 mm die flat
+patience = 4
 
+# The ECO stage's database and GDS, which the flow makes from the final one
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/7_eco.odb"
+gds = "build/flow/7_eco.gds"
 
 # Pads
 [[corner]]
