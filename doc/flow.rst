@@ -64,6 +64,14 @@ synthesis.
      - gds.tcl, gds.py
      - 6_final.gds
      - DEF streamed with the cells' GDS, the kit's seal ring and metal fill
+   * - ``eco``
+     - eco.tcl, gds.tcl, gds.py
+     - 7_eco.odb, .def, .v, .gds and reports
+     - on the extracted parasitics of the final stage: slew and capacitance
+       repair with ``test_mode`` free, setup and hold repair at both corners,
+       the new and resized cells placed with every other cell held, their nets
+       routed again, antenna rounds, filler, then the GDS as above; sign-off
+       and the project's checks read this database
    * - ``views``
      - views.tcl
      - views/
@@ -159,8 +167,20 @@ VDDA and VSSA run from the core-side pin of each analog supply pad to the PHY's
 outer pins, outside the core ring, as 4 um wires. From a north pad they go down
 on Metal3, along on Metal5 and down on TopMetal1 onto the pin. From an east pad
 they go in on Metal3, along on Metal4 and in on TopMetal2. VDDA keeps 6 um and
-VSSA 14 um from the pads, so the two never share a track. check_power_grid
-passes on VDD, VSS, VDDA and VSSA.
+VSSA 14 um from the pads, so the two never share a track. Each via stack has a
+4 um patch of metal on every layer it joins, because the wires end at its
+centre and would otherwise leave half of the end arrays' enclosures standing
+alone.
+
+pdngen joins the core ring to the core supply pins of every pad, the PHY's own
+pads included, with a strap across the gap between ring and pad. On the east
+edge such a strap lies on TopMetal2 at the height of the PHY's VDDA pin, where
+the analog wire crosses the same gap on the same layer. The first pass shorted
+VDD to VDDA there (4020, 1206 um). pdn.tcl therefore removes, with its vias,
+every ring strap outside the core that comes within 2 um of an analog wire on
+its own layer. The pad keeps its core supply through the pad ring, which runs
+VDD and VSS through every pad and filler. In this floorplan it is one VDD strap,
+to ``u_pad_phy_txn_3``. check_power_grid passes on VDD, VSS, VDDA and VSSA.
 
 Scan
 ----
@@ -170,15 +190,25 @@ chains enter on the core side of ``hin_data[7:0]`` and leave on
 ``hout_data[7:0]`` through a mux at each pad that selects the chain while
 ``test_mode`` is 1. The chains are stitched after global placement.
 
-Each chain starts at the register that captures its own scan-in pad, so the
-scan-in path is a short hin_clk path in the functional mode too. The other scan
+Each chain starts at the register that captures its own scan-in pad and ends
+at the register that drives its own scan-out pad, so both ends are port
+registers on their host clock's short branch in every mode. The other scan
 flops are ordered along a serpentine of 40 um bands and cut into equal stripes.
 Inside a stripe, flops are grouped by clock tree, with pieces of clk_core
 between the other trees. This matters because the functional constraints bound
 only the crossings between clk_core and each other clock, so a chain that went
-straight from hout_refclk to phy_clk would be timed as a synchronous path. A
-lockup latch (sg13g2_dllrq_1 on the launching clock, RESET_B tied high) sits at
-every change of tree, and no chain ends on a synchronizer's first stage.
+straight from hout_refclk to phy_clk would be timed as a synchronous path.
+
+A flop behind an odd number of inverters takes the falling edge, and counts as
+a tree of its own. A lockup latch (sg13g2_dllrq_1 on the launching flop's
+clock, RESET_B tied high) sits at every change of tree, with one exception.
+From a falling-edge flop to a rising-edge one the half cycle between the edges
+covers any skew, and a latch there, transparent while the launching clock is
+high, would hold the bit for a whole extra cycle. The other way round the
+latch is needed even inside one tree. Without it ``spi_miso``'s falling-edge
+flop took the bit of the rising-edge flop before it in the same cycle, and its
+chain shifted one cycle short of the flop count. No chain ends on a
+synchronizer's first stage.
 
 Placement
 ---------
@@ -219,10 +249,47 @@ so leaf clusters hold at most 8 sinks and the trunks are buffered every
 stops on the first (ODB-0445), and the tree builder finds no master for the
 second with two corners loaded (CTS-0118).
 
+Three adjustments follow the tree builder (flow/clock_trees.tcl), measured on
+placement parasitics with every clock propagated.
+
+Port register branches. The registers at the host pads (the 18 that take
+``hin_data``, ``hin_valid`` and ``hout_ready`` and the 18 that drive
+``hout_data``, ``hout_valid`` and ``hin_ready``) leave the tree builder's
+leaves and get a branch of their own. A sg13g2_buf_16 at the domain's clock mux
+drives one sg13g2_buf_8 for each group of four neighbours along the pad row.
+The tree builder had spread the hout_refclk registers over its levels, 0.91 ns
+from their mean after routing, against the specification's 0.5 ns. The hin
+branch is then delayed at its root until it arrives 0.3 ns ahead of the mean of
+its domain, whose registers (the hin FIFO) sit at the end of a deeper tree. An
+early branch would need a hold delay on each of the 2,048 paths into the FIFO,
+where the late one needs it once at each pad input.
+
+Leaf balancing. The tree builder balances each gated net on its own, and the
+clock gates only as sinks of the net above, so the clk_core registers arrived
+over 1.3 ns. Every leaf whose registers arrive more than 0.2 ns ahead of the
+domain's median gets delay cells at its input, chosen from rough delays at the
+slow corner (sg13g2_dlygate4sd3_1 0.62 ns, sg13g2_dlygate4sd1_1 0.22 ns,
+sg13g2_buf_2 0.14 ns) and ending on a buffer, so the clock pin keeps a sharp
+edge. This is done for clk_core and hin_clk.
+
+Test-mode feeds. In the test modes each domain mux passes clk_core, and its
+test input used to sit on a clk_core leaf, so the domain's own tree came on top
+of the whole clk_core latency. The hin registers were clocked up to 4 ns after
+the clk_core ones, against the 1.2 ns that the specification allows at the
+test-mode ports. For each mux a target arrival at the test input is derived
+(the clk_core mean, less the mux, less the domain's own insertion), and the
+input is fed through a buffer every 700 um from the clk_core tree net that
+comes nearest it, with delay cells if it arrives early. The hin mux, furthest
+from the clk_core pad, cannot reach its target and takes the earliest feed.
+
 The SDC is then read again with ``::clock_tree_built`` set, so every clock is
 propagated, and timing is repaired with the slow and fast corners loaded
 together: setup, then hold with 50 ps of margin beyond the SDC's hold
-uncertainty. Note that a forwarded clock's latency mixes the corners in such a
+uncertainty. A second session (flow/test_hold.tcl) repairs hold once more with
+the capture constraints and ``scan_en`` free, which covers both test modes. In
+them the tester's inputs come 2 ns after the edge and the reset comes straight
+from the ``rst_n`` pad, and every domain runs on clk_core, so paths that the
+functional mode bounds as crossings are timed for hold. Note that a forwarded clock's latency mixes the corners in such a
 session (slow data against a fast strobe), so the flow's reports of
 ``hout_data`` against ``hout_clk`` are not to be trusted. Sign-off times them
 one corner at a time.
@@ -274,7 +341,10 @@ The place stage fails when any of these occurs, after writing its database as
 * a scan chain changes tree between two clocks that have no bounded crossing.
 
 The repair sees ``scan_en`` free, or it leaves the enable's net of several
-thousand loads unbuffered as a constant. The reports hold it at 0, as the
+thousand loads unbuffered as a constant, but its own paths are false there,
+since every sign-off mode holds it constant. Timed against clk_core after the
+trees, the enable read 3.4 ns short of setup and of hold, and repair spent
+minutes and hundreds of delay cells on it. The reports hold it at 0, as the
 functional mode does.
 
 ``make -C flow check`` holds the placed database (or the one named by
