@@ -111,7 +111,7 @@ $(RESULT_DIR)/6_final.odb: $(RESULT_DIR)/6_final.inputs
 	$(OPENROAD) -log $(RESULT_DIR)/6_final.log $(FLOW_DIR)/final.tcl
 
 $(RESULT_DIR)/7_eco.inputs: $(RESULT_DIR)/6_final.odb FORCE
-	$(call stamp,$(STAGE_TCL) $(FLOW_DIR)/eco.tcl $< $(SDC_FILE) $(PHY_CORNER_VIEWS))
+	$(call stamp,$(STAGE_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trees.tcl $< $(SDC_FILE) $(PHY_CORNER_VIEWS))
 
 $(RESULT_DIR)/7_eco.odb: $(RESULT_DIR)/7_eco.inputs
 	$(OPENROAD) -log $(RESULT_DIR)/7_eco.log $(FLOW_DIR)/eco.tcl

@@ -35,6 +35,10 @@ proc place_near {inst x y} {
 # A new cell between a net and one of its loads
 proc insert_cell {pin master_name name} {
   set block [ord::get_db_block]
+  # A later stage may add cells under the same prefix
+  while {[$block findInst $name] != "NULL" || [$block findNet ${name}_clk] != "NULL"} {
+    append name _eco
+  }
   set net [$pin getNet]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   set new_net [odb::dbNet_create $block ${name}_clk]
@@ -224,7 +228,7 @@ proc align_port_branches {} {
     set sum 0.0
     set count 0
     foreach leaf [[[$root findITerm X] getNet] getITerms] {
-      if {![$leaf isInputSignal]} {
+      if {![$leaf isInputSignal] || [[$leaf getInst] findITerm X] == "NULL"} {
         continue
       }
       foreach pin [register_pins [[[$leaf getInst] findITerm X] getNet]] {

@@ -23,6 +23,48 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Port branches
+# Sign-off holds each port register to its clock's mean arrival over all the
+# domain's registers. The extraction put the hin and hout domains 1.3 ns later
+# than the tree stage's estimate had, with the port branches left ahead, so
+# each branch is delayed at its root to the domain's mean at the slow corner.
+source $flow_dir/clock_trees.tcl
+report_worst_slack -max
+set port_clock_align {u_core.u_hin_clk_mux.u_cell hin_clk u_core.u_hout_clk_mux.u_cell hout_refclk}
+set port_clock_align_margin 0.0
+align_port_branches
+
+# Clock pins that the extraction shows over the slew limit get a larger
+# driver, or a buffer of their own where a gate or the largest buffer drives
+# them. The tree stage's own pass ran on placement estimates.
+set resized_clock_drivers 0
+set clock_slew_buffers 0
+set seen_drivers {}
+foreach pin [clock_sink_pins] {
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $clock_slew_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver == "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set index [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
+  if {$inst in $seen_drivers} {
+    continue
+  }
+  lappend seen_drivers $inst
+  if {$index >= 0 && $index < [llength $clock_buffer_sizes] - 1} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes [expr {$index + 1}]]]
+    incr resized_clock_drivers
+  } elseif {$index < 0 || $index == [llength $clock_buffer_sizes] - 1} {
+    insert_cell $iterm [lindex $clock_buffer_sizes end-1] eco_clock_slew_$clock_slew_buffers
+    incr clock_slew_buffers
+  }
+}
+puts "ECO clock pin slew: $resized_clock_drivers drivers sized up, $clock_slew_buffers buffers beside their pins"
+
 # test_mode is held constant in every mode, so no repair before this one
 # buffered its net, which reaches a mux at every domain root and reset
 # synchronizer and read 9.4 ns of slew after global routing. It is freed for
