@@ -3,11 +3,15 @@ design = "design.json"
 # Every tool's time-out times four: a whole run reads a 4.36 x 2.0 mm die flat
 patience = 4
 
+# The flow's result folder, which -D result=FOLDER replaces
+[vars]
+result = "build/flow"
+
 # The ECO stage's database and GDS, which the flow makes from the final one
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/7_eco.odb"
-gds = "build/flow/7_eco.gds"
+synth = "$result/1_synth.v"
+odb = "$result/7_eco.odb"
+gds = "$result/7_eco.gds"
 
 # Pads
 [[corner]]
@@ -163,8 +167,14 @@ reason = "Gray-coded pointers of the host and lane FIFOs. Synthesis names some b
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_fifo.storage*"]
-reason = "FIFO words, read only once the synchronized write pointer has passed them"
+from = ["*u_fifo.storage*", "*u_fifo.entry_data*"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them. The FIFO's registers are named entry_data in the netlist"
+
+[[crossing]]
+scheme = "other"
+from = ["*u_reset_ctrl.u_core_sync.stage2*"]
+to = ["*u_lane_rx.u_fifo.g_entry*.u_gate.u_cell.SCE"]
+reason = "the core reset opens the lane receive FIFO's entry clock gates through their test enable, as it does every clk_core gate. The phy_clk side takes it as a level through the gate's own latch, which passes it only while the clock is low, so the gated clock cannot be cut short"
 
 [[crossing]]
 scheme = "synchroniser"
