@@ -280,7 +280,7 @@ proc clock_root {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_*lgcp_* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master]} {
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[string match sg13g2_inv_* $master]} {
       set net [[$inst findITerm A] getNet]

@@ -15,6 +15,8 @@ PYTHON_EXE ?= python3
 # flow/settings.tcl reads these
 CHECK_ENV := RESULT_DIR=$(abspath $(dir $(CHECK_DB))) THREADS=1 VC_COUNT=$(or $(VC_COUNT),8) \
   PHY_LEF=$(abspath views/serdes_phy.lef) PHY_LIB_SLOW=$(abspath views/serdes_phy_slow.lib) \
+  PHY_LIB_FAST=$(abspath views/serdes_phy_fast.lib) PHY_LIB_TYP=$(abspath views/serdes_phy_typ.lib) \
+  PHY_GDS=$(abspath build/views/serdes_phy.gds) \
   SDC_FILE=$(abspath constraints/func.sdc)
 CHECK_RUN := taskset -c $(CHECK_CPUS)
 CHECK_OPENROAD := $(CHECK_RUN) openroad -no_init -no_splash -exit

@@ -41,9 +41,14 @@ proc signal_shapes {wire} {
         set layer $other
       }
       8 {
-        lassign $last x y
-        lassign [$decoder getRect] dx0 dy0 dx1 dy1
-        lappend shapes [list [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        # The router's patches are read where this OpenROAD's binding gives
+        # their offsets. Where it does not, the patch is left out: each one
+        # sits on a via or a segment end that is already counted.
+        if {![catch {$decoder getRect} rect] && [llength $rect] == 4} {
+          lassign $last x y
+          lassign $rect dx0 dy0 dx1 dy1
+          lappend shapes [list [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        }
       }
     }
   }
