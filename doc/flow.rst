@@ -67,8 +67,10 @@ synthesis.
    * - ``eco``
      - eco.tcl, gds.tcl, gds.py
      - 7_eco.odb, .def, .v, .gds and reports
-     - on the extracted parasitics of the final stage: slew and capacitance
-       repair with ``test_mode`` free, setup and hold repair at both corners,
+     - on the extracted parasitics of the final stage: each host port branch
+       delayed to its domain's mean arrival, clock pins over 130 ps given a
+       larger or a nearby driver, slew and capacitance repair with
+       ``test_mode`` free, setup and hold repair at both corners,
        the new and resized cells placed with every other cell held, their nets
        routed again, antenna rounds, filler, then the GDS as above; sign-off
        and the project's checks read this database
