@@ -164,3 +164,30 @@ six-thread runs of the same inputs.
      - 12
      - not run
      - 860,691
+   * - pass2_vc8
+     - flow of 13d252f, ECO of 7194ded, RTL of fdc002f
+     - GDS after the ECO stage, extracted
+     - -0.05 at global route; -2.02 final; -1.20 after the ECO (sign-off, func, slow)
+     - -42.60 final; -5.22 after the ECO (12 endpoints)
+     - -0.16 (func, fast, after the ECO)
+     - 1,373 at placement, 0 at global route
+     - 0 router markers, 0 antenna nets after the ECO
+     - 963,829
+   * - signoff_pass2 (whole sign-off on pass2_vc8)
+     - configuration of 52e5108
+     - GDS, extracted
+     - -1.20 (clk_core, func, slow)
+     - 12 endpoints, -5.22
+     - -0.16 (func, fast); -2.83 in the test modes
+     - none at global route
+     - 49 density items, main deck clean, one extra part unfinished after 85 min; LVS clean
+     - 963,829
+   * - pass2_vc8, second ECO (timing group only)
+     - ECO of f2b0ca9 on the final database of pass2_vc8
+     - ECO database and GDS, timing group of sign-off only
+     - -0.61 (func, slow)
+     - 7 endpoints, -2.27
+     - -0.15 (func, slow)
+     - none at global route
+     - not run
+     - 964,237
