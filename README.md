@@ -44,7 +44,9 @@ row, and 2132 um high (doc/spec.rst, Floorplan).
 | utilization (cells, SRAMs and PHY over the core) | 52% | 49.1% at placement, 51.88% with the routed area estimate | `make -C flow check`, `outline_vc9` |
 | scan chains | eight | eight of 1022 flops | `make -C flow check` |
 | clk_core at global route, nine VCs | setup and hold met | -0.09 ns setup, -0.38 ns hold (estimates) | `outline_vc9` |
-| routed timing, first pass | setup and hold met | clk_core -7.37 ns, hold -1.12 ns (extracted, func, slow) | `signoff_pass1`, RTL of 134f545 |
+| routed timing, second pass (eight VCs) | setup and hold met | setup -1.20 ns, hold -0.16 ns (extracted, func); -0.61 and -0.15 ns after a second ECO | `signoff_pass2`, RTL of fdc002f |
+| LVS and shorts, second pass | clean | clean (the first pass's VDD to VDDA short is fixed) | `signoff_pass2` |
+| clock port skew, second pass | at most 0.5 ns, 1.2 ns in test modes | hin_clk 1.32 ns (0.60 after the second ECO), test modes 3.64 ns | `signoff_pass2` |
 
 Closed: the specification, interface and design review documents, the Murphi
 models (`make model`) and every counterexample as a directed bench case, the
@@ -60,13 +62,16 @@ declared.
 
 Open, each listed in signoff/pending with its figure:
 - Placement on the frozen outline estimates 12 overflows.
-- The first pass to GDS ran on the RTL of commit 134f545 (runs/pass1_vc8.rst),
-  and one whole sign-off run on it (runs/signoff_pass1.rst) found a VDD to
-  VDDA short where the core ring crosses the PHY's supply connection, setup
-  and hold misses, clock skew at the host ports, and a netlist that six checks
-  could not read (fixed since). Its DRC result is not recorded. The frozen RTL
-  has not been through detailed routing, and the frozen outline not through the
-  tree.
+- The second pass to GDS (runs/pass2_vc8.rst, RTL of commit fdc002f at eight
+  VCs, on the earlier 2000 um die) and its whole sign-off run
+  (runs/signoff_pass2.rst) fixed the first pass's short, and LVS, antennas,
+  grid, macros and parasitics pass. Open: setup and hold, host clock port
+  skew, the test modes' skew, hold and removal, slew on `test_mode` and
+  lockup latch loads, unlisted FIFO crossings, the `rtl` check's register
+  differences, fill density, and a DRC part that had not finished. Two
+  findings are the tool's (rows starting 'tool:'): the bond pad ports counted as
+  signal nets above Metal5, and a self-assignment in the netlist the tool
+  flattens for gatesim, power and IR, so those three did not run.
 - Design review item F6: under one-word draining on every VC, the FCT scan could
   hold a changed count back beyond its bound. Found by reasoning, not by a run.
 - Mutant survivors that no pin shows (tb/README.rst): the link reset write
