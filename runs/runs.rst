@@ -191,3 +191,12 @@ six-thread runs of the same inputs.
      - none at global route
      - not run
      - 964,237
+   * - pass3_vc9 (six threads)
+     - RTL of 865418c, flow of 85dffce, VC_COUNT 9, 4360 x 2132 um
+     - ECO and GDS, extracted
+     - -2.60 (clk_core, func, slow, sign-off's extraction); flow's estimate +0.18
+     - sign-off: 34 endpoints miss
+     - -0.084 (func, fast); -1.04 in shift mode
+     - none at global route
+     - router 0 markers; drc not run
+     - 1,000,348

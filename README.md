@@ -9,7 +9,9 @@ PHY in the north-east corner. The chip is one flat level, `spfi_chip`.
 
 ![Placement at nine VCs](doc/images/placed_outline_vc9.png)
 
-The picture is CI's placement of commit a1bbf6c at nine VCs on the frozen
+The third pass's routed layout (Metal5 and the top metals over the cells) is
+in doc/images/routed_pass3_vc9.png. The picture is CI's placement of commit
+a1bbf6c at nine VCs on the frozen
 4360 x 2132 um outline (run `outline_vc9`): the host band along the south
 pads, the logic between the two SRAM rows, and the PHY in the north-east corner
 with its keep-out.
@@ -44,6 +46,9 @@ row, and 2132 um high (doc/spec.rst, Floorplan).
 | utilization (cells, SRAMs and PHY over the core) | 52% | 49.1% at placement, 51.88% with the routed area estimate | `make -C flow check`, `outline_vc9` |
 | scan chains | eight | eight of 1022 flops | `make -C flow check` |
 | clk_core at global route, nine VCs | setup and hold met | -0.09 ns setup, -0.38 ns hold (estimates) | `outline_vc9` |
+| routed timing, third pass (frozen RTL and outline) | setup and hold met | setup -2.60 ns (hin FIFO read mux), hold -0.084 ns (extracted, func); shift-mode hold -1.04 ns | `pass3_vc9` |
+| clock port skew, third pass | at most 0.5 ns, 1.2 ns in test modes | hout_refclk 0.70 ns, hin_clk met, test modes 1.32 ns | `pass3_vc9` |
+| utilization of the routed third pass | 52% | 51.77% (1,000,348 um2 of cells) | `pass3_vc9` |
 | routed timing, second pass (eight VCs) | setup and hold met | setup -1.20 ns, hold -0.16 ns (extracted, func); -0.61 and -0.15 ns after a second ECO | `signoff_pass2`, RTL of fdc002f |
 | LVS and shorts, second pass | clean | clean (the first pass's VDD to VDDA short is fixed) | `signoff_pass2` |
 | clock port skew, second pass | at most 0.5 ns, 1.2 ns in test modes | hin_clk 1.32 ns (0.60 after the second ECO), test modes 3.64 ns | `signoff_pass2` |
@@ -62,6 +67,16 @@ declared.
 
 Open, each listed in signoff/pending with its figure:
 - Placement on the frozen outline estimates 12 overflows.
+- The third pass (runs/pass3_vc9.rst) took the frozen RTL at nine VCs through
+  the flow on the frozen outline to the ECO stage's GDS, with no global-route
+  overflow and no router markers. Sign-off, with drc left out, passes LVS,
+  size, structure, antennas, placement, parasitics, equivalence, grid,
+  macros and the constraint checks, and misses setup by 2.60 ns on the hin FIFO's
+  read pointer tree, where the flow's own estimate read +1.26 ns, so the ECO
+  must read sign-off's extraction next. It also misses hout_refclk port skew,
+  test-mode skew, hold and removal, slew and load limits, one synchronizer
+  stage before a lockup latch, and the `rtl` check (not traced). DRC, gatesim
+  and the own checks were not run on it.
 - The second pass to GDS (runs/pass2_vc8.rst, RTL of commit fdc002f at eight
   VCs, on the earlier 2000 um die) and its whole sign-off run
   (runs/signoff_pass2.rst) fixed the first pass's short, and LVS, antennas,
