@@ -6,7 +6,7 @@ commit 85dffce, which holds the second pass's power grid, scan, clock tree and
 ECO changes, on the 4360 x 2132 um outline: ``make -C flow eco`` at six threads
 on CPUs 8 to 13, from synthesis at 04:02 to the ECO stage's GDS at 05:17. Then
 ``signoff run`` ran on its ECO database and GDS with every check that reads the
-layout except drc, which took over 85 minutes in the second pass and was left
+layout except drc and gatesim, which took over 85 minutes in the second pass and was left
 out to keep the run within the day. The bench, coverage and mutants were not
 repeated here, since they read only the sources and pass in CI at this RTL.
 Gatesim was not run.
@@ -129,8 +129,38 @@ the forwarded clock's branch against its domain, 0.70 ns against 0.5.
 The run ended ``SIGNOFF FAIL spfi_chip (not signed off): 15 passed; failed:
 rtl, crossings, routing, power, ir, slack, clocks, electrical``.
 
+Project's own checks
+--------------------
+
+``make own-checks`` ran on the ECO database, its GDS and this sign-off run's
+extraction, on CPUs 8 to 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - pass, 8 chains of 1022 flops, 1,000 random bits each, at the pads
+   * - four-state reset (RTL)
+     - pass, 9 of 9 control outputs known
+   * - utilization
+     - pass, cells 1,000,348 um2, SRAMs 1,355,851 um2, PHY 307,200 um2, core
+       5,144,504 um2
+   * - keep-out, database and GDS
+     - fail, ``phy_txn_core[1] Metal4 at 3748.22 1776.08``: the route leaving
+       the PHY's ``txn[1]`` pin overhangs it by 0.02 um inside the PHY's
+       outline, as in the second pass
+   * - floorplan on the final database
+     - fail, the same wire
+   * - IR at the PHY
+     - did not run: the sign-off run gives no IR figure (the tool's netlist
+       loop above)
+   * - interface timing
+     - pass at slow and fast, 231 paths on sign-off's extraction
+
 What was not run
 ----------------
 
-DRC, gatesim, and the project's own checks were not run on this pass. The
-bench, coverage and mutants pass at this RTL in CI.
+DRC and gatesim were not run on this pass. The bench, coverage and mutants
+pass at this RTL in CI.

@@ -75,8 +75,11 @@ Open, each listed in signoff/pending with its figure:
   read pointer tree, where the flow's own estimate read +1.26 ns, so the ECO
   must read sign-off's extraction next. It also misses hout_refclk port skew,
   test-mode skew, hold and removal, slew and load limits, one synchronizer
-  stage before a lockup latch, and the `rtl` check (not traced). DRC, gatesim
-  and the own checks were not run on it.
+  stage before a lockup latch, and the `rtl` check (not traced). DRC and
+  gatesim were not run on it. Of the own checks, scan shift, four-state reset,
+  utilization (51.77%) and interface timing pass; the keep-out and floorplan
+  checks fail on one wire that overhangs a PHY pin by 0.02 um, and the IR check
+  could not run.
 - The second pass to GDS (runs/pass2_vc8.rst, RTL of commit fdc002f at eight
   VCs, on the earlier 2000 um die) and its whole sign-off run
   (runs/signoff_pass2.rst) fixed the first pass's short, and LVS, antennas,
