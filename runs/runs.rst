@@ -200,3 +200,12 @@ six-thread runs of the same inputs.
      - none at global route
      - router 0 markers; drc not run
      - 1,000,348
+   * - CI rehearsal (six threads)
+     - 384eb02
+     - placement
+     - +0.04 (clk_core, qos account); ready bound +0.15
+     - 0
+     - not judged before the tree
+     - 13
+     - not run
+     - 860,857

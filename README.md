@@ -19,9 +19,9 @@ with its keep-out.
 ## State
 
 This is a trial netlist with a first pass through routing, and it is **not
-signed off**. Figures below come from commit a1bbf6c (design, bench and flow to
+signed off**. Figures below come from commit 384eb02 (design, bench and flow to
 placement, as CI runs them) unless the table names another run; later commits
-change only the bench's checks, records and lists.
+change only records and lists.
 
 **RTL freeze** is declared at commit 865418c, which sets `VC_COUNT` to 9.
 From there on an RTL change needs a reason from a report, a review or a
@@ -37,12 +37,12 @@ row, and 2132 um high (doc/spec.rst, Floorplan).
 | sustained payload | at most 256 core cycles per 100 words | 249 | bench `workload` |
 | ACK latency | at most 30 core cycles | 17 | bench `ack_latency` |
 | bench runs | every run passes | 12 of 12 | `signoff run --only design,bench` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 20 of 20 (27 of 30 with the bench of 88e2d58) | `signoff run --only mutants` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `signoff run --only coverage` |
 | synthesized cells | about 31,000 planned, 62,000 ceiling | 30,962 at nine VCs (8: 28,247, 10: 32,323, 11: 34,065) | `make -C flow synth` |
 | clk_core WNS at placement, slow corner | -0.42 ns or better (trial bar) | +0.04 ns | `make -C flow place` |
 | PHY `ready` crossing bound | 8.333 ns | met by 0.15 ns at placement | `make -C flow place` |
-| global-route overflow | none | 12 estimated at placement; none at global route on the earlier outline | `make -C flow place`, `outline_vc9` |
+| global-route overflow | none | 13 estimated at placement; none at global route | `make -C flow place`, `pass3_vc9` |
 | utilization (cells, SRAMs and PHY over the core) | 52% | 49.1% at placement, 51.88% with the routed area estimate | `make -C flow check`, `outline_vc9` |
 | scan chains | eight | eight of 1022 flops | `make -C flow check` |
 | clk_core at global route, nine VCs | setup and hold met | -0.09 ns setup, -0.38 ns hold (estimates) | `outline_vc9` |
@@ -66,7 +66,8 @@ mutants meet their bars and run in CI, and RTL freeze and the outline are
 declared.
 
 Open, each listed in signoff/pending with its figure:
-- Placement on the frozen outline estimates 12 overflows.
+- Placement on the frozen outline estimates 13 overflows (none remain at
+  global route).
 - The third pass (runs/pass3_vc9.rst) took the frozen RTL at nine VCs through
   the flow on the frozen outline to the ECO stage's GDS, with no global-route
   overflow and no router markers. Sign-off, with drc left out, passes LVS,
