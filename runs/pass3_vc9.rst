@@ -89,7 +89,8 @@ Sign-off
      - fail
      - ``u_phy_sync.stage1 [...] must feed one flip-flop of its own clock and
        nothing else`` (a lockup latch follows it); the ``*u_fifo.storage*``
-       entry matches nothing
+       entry matches nothing (removed since; a crossings run on this database
+       then fails on the lockup latch alone)
    * - routing
      - fail
      - ``top_layer: 66 nets above Metal5: clk_core on TopMetal2 at 105.000

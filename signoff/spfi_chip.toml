@@ -167,8 +167,8 @@ reason = "Gray-coded pointers of the host and lane FIFOs. Synthesis names some b
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_fifo.storage*", "*u_fifo.entry_data*"]
-reason = "FIFO words, read only once the synchronized write pointer has passed them. The FIFO's registers are named entry_data in the netlist"
+from = ["*u_fifo.entry_data*"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
 
 [[crossing]]
 scheme = "other"
