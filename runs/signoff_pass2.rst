@@ -6,8 +6,8 @@ GDS of the second pass (runs/pass2_vc8.rst, RTL of commit fdc002f at eight VCs),
 on CPUs 0 to 7 with ``patience = 4``. The configuration was that of commit
 52e5108. The VDD to VDDA short of the first pass is gone, and LVS passes. The
 run had not ended when this record was written: one extra part of the DRC was
-still running after 85 minutes, so no verdict or report.json exists yet. Every
-other check had finished.
+still running after 85 minutes. The run was stopped there, so no verdict or
+report.json exists. Every other check had finished.
 
 Results by check
 ----------------
