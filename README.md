@@ -91,6 +91,10 @@ Open, each listed in signoff/pending with its figure:
   findings are the tool's (rows starting 'tool:'): the bond pad ports counted as
   signal nets above Metal5, and a self-assignment in the netlist the tool
   flattens for gatesim, power and IR, so those three did not run.
+- No whole sign-off run has yet finished its DRC part (the second pass's run was
+  stopped after 85 minutes in one part), and `make signoff` has not been run end
+  to end from a clean checkout; the passes were run stage by stage with
+  `make -C flow eco` and `signoff run`.
 - Design review item F6: under one-word draining on every VC, the FCT scan could
   hold a changed count back beyond its bound. Found by reasoning, not by a run.
 - Mutant survivors that no pin shows (tb/README.rst): the link reset write
