@@ -18,7 +18,7 @@ with its keep-out.
 
 ## State
 
-This is a trial netlist with a first pass through routing, and it is **not
+The frozen RTL has been through three passes to GDS, and the chip is **not
 signed off**. Figures below come from commit 384eb02 (design, bench and flow to
 placement, as CI runs them) unless the table names another run; later commits
 change only records and lists.
