@@ -18,7 +18,8 @@ with its keep-out.
 
 ## State
 
-The frozen RTL has been through three passes to GDS, and the chip is **not
+The design has been through three passes to GDS, the last on the frozen RTL and
+outline, and it is **not
 signed off**. Figures below come from commit 384eb02 (design, bench and flow to
 placement, as CI runs them) unless the table names another run; later commits
 change only records and lists.
