@@ -1,5 +1,8 @@
 VC_COUNT ?= 9
 SIGNOFF_OUT ?= build/signoff/spfi_chip
+# The sign-off command's cores, pinned like the flow's (flow/Makefile CPUS)
+SIGNOFF_CPUS ?= 0-5
+SIGNOFF_JOBS ?= 6
 
 # The project's own checks beside sign-off (scripts/checks.mk), run after
 # the sign-off command on its output
@@ -27,6 +30,6 @@ signoff:
 	$(MAKE) -C flow clean
 	$(MAKE) -C flow eco views VC_COUNT=$(VC_COUNT)
 	status=0; \
-	signoff run signoff/spfi_chip.toml --out $(SIGNOFF_OUT) || status=1; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/spfi_chip.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks SIGNOFF_DIR=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
