@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Static IR drop at the PHY's VDD and VSS pins, from sign-off's IR output of a whole run."""
+"""Static IR drop at the PHY's VDD and VSS pins, from the voltage files of scripts/phy_ir.tcl."""
 
 import argparse
 import csv
-import json
+import math
 import sys
 from pathlib import Path
 
 LIMIT_PCT = 1.5
+RAIL_LIMIT_PCT = 3.0
 
 
 def fail(message):
@@ -15,23 +16,26 @@ def fail(message):
     sys.exit(1)
 
 
-def pin_voltages(path, instance, terminal):
-    """Voltages of every node of instance/terminal in one of sign-off's voltage files."""
+def read_voltages(path, instance, terminal):
+    """Voltages of instance/terminal, and the lowest and highest node with its place."""
     if not path.is_file():
         fail(f"{path} does not exist")
     with path.open(newline="") as handle:
         rows = list(csv.reader(handle))
-    if not rows:
-        fail(f"{path} is empty")
+    if len(rows) < 2:
+        fail(f"{path} holds no node")
     header = [name.strip().lower() for name in rows[0]]
     try:
         instance_column = header.index("instance")
         terminal_column = header.index("terminal")
         voltage_column = header.index("voltage")
+        x_column = header.index("x location")
+        y_column = header.index("y location")
     except ValueError:
-        fail(f"{path} has no Instance, Terminal and Voltage columns: {rows[0]}")
-    voltages = []
-    highest = None
+        fail(f"{path} lacks one of the columns Instance, Terminal, X location, Y location, Voltage: {rows[0]}")
+
+    pin = []
+    lowest = highest = None
     for number, row in enumerate(rows[1:], start=2):
         if len(row) != len(header):
             fail(f"{path} line {number} has {len(row)} fields, {len(header)} expected")
@@ -39,48 +43,53 @@ def pin_voltages(path, instance, terminal):
             voltage = float(row[voltage_column])
         except ValueError:
             fail(f"{path} line {number}: voltage {row[voltage_column]!r}")
-        highest = voltage if highest is None else max(highest, voltage)
+        if not math.isfinite(voltage):
+            fail(f"{path} line {number}: voltage {row[voltage_column]!r}, so the analysis did not solve")
+        node = (voltage, f"{row[instance_column].strip()} at {row[x_column].strip()} {row[y_column].strip()}")
+        if lowest is None or voltage < lowest[0]:
+            lowest = node
+        if highest is None or voltage > highest[0]:
+            highest = node
         if row[instance_column].strip() == instance and row[terminal_column].strip() == terminal:
-            voltages.append(voltage)
-    if not voltages:
+            pin.append(voltage)
+    if not pin:
         fail(f"{path} has no node of {instance}/{terminal}")
-    return voltages, highest
+    return pin, lowest, highest
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--signoff", required=True, help="output folder of a whole sign-off run")
+    parser.add_argument("--ir", required=True, help="folder with VDD.voltage.csv and VSS.voltage.csv")
     parser.add_argument("--instance", default="u_phy")
-    parser.add_argument("--supply", type=float, default=1.2,
-                        help="supply of sign-off's power corner, the typical one unless [power] names another")
+    parser.add_argument("--supply", type=float, default=1.2, help="supply of the typical corner")
     arguments = parser.parse_args()
-
-    folder = Path(arguments.signoff)
-    report = folder / "report.json"
-    if not report.is_file():
-        fail(f"{report} does not exist")
-    figures = json.loads(report.read_text()).get("figures", {})
-    if "ir_drop_pct" not in figures:
-        fail(f"{report} gives no ir_drop_pct figure, so its run did not analyse IR drop")
+    folder = Path(arguments.ir)
+    supply = arguments.supply
 
     misses = 0
-    for net, high in (("VDD", True), ("VSS", False)):
-        voltages, highest = pin_voltages(folder / "ir" / f"{net}.voltage.csv", arguments.instance, net)
-        if high:
-            if highest > arguments.supply * 1.001:
-                fail(f"{net} reaches {highest:.4f} V, above the {arguments.supply:g} V supply given")
-            drop = arguments.supply - min(voltages)
+    for net in ("VDD", "VSS"):
+        pin, lowest, highest = read_voltages(folder / f"{net}.voltage.csv", arguments.instance, net)
+        if net == "VDD":
+            if highest[0] > supply * 1.001:
+                fail(f"{net} reaches {highest[0]:.4f} V, above the {supply:g} V supply given")
+            drop = supply - min(pin)
+            rail_drop = supply - lowest[0]
+            worst = lowest[1]
         else:
-            drop = max(voltages)
-        drop_pct = 100.0 * drop / arguments.supply
-        verdict = "ok" if drop_pct <= LIMIT_PCT else "MISS"
-        if verdict == "MISS":
-            misses += 1
-        print(f"{verdict:4} {arguments.instance}/{net}: {1000 * drop:.1f} mV, {drop_pct:.2f}% of {arguments.supply:g} V "
-              f"over {len(voltages)} nodes, limit {LIMIT_PCT:g}%")
-    print(f"phy_ir: whole-chip drop from sign-off {figures['ir_drop_pct']}% ({report})")
+            if lowest[0] < -supply * 0.001:
+                fail(f"{net} reaches {lowest[0]:.4f} V, below 0 V")
+            drop = max(pin)
+            rail_drop = highest[0]
+            worst = highest[1]
+        for name, value, limit in ((f"{arguments.instance}/{net}", drop, LIMIT_PCT),
+                                   (f"{net} worst node, {worst}", rail_drop, RAIL_LIMIT_PCT)):
+            percent = 100.0 * value / supply
+            verdict = "ok" if percent <= limit else "MISS"
+            if verdict == "MISS":
+                misses += 1
+            print(f"{verdict:4} {name}: {1000 * value:.1f} mV, {percent:.2f}% of {supply:g} V, limit {limit:g}%")
     if misses:
-        fail(f"{misses} PHY supply pins above {LIMIT_PCT:g}%")
+        fail(f"{misses} drops over their limit")
     print("phy_ir: PASS")
 
 

@@ -9,6 +9,8 @@ SCAN_REPORT ?= $(dir $(CHECK_DB))3_place_scan.rpt
 SIGNOFF_DIR ?= build/signoff/spfi_chip
 SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 CHECK_OUT ?= build/checks
+# The PHY's digital power on VDD, the estimate of the integration notes
+PHY_POWER_MW ?= 25
 CHECK_CPUS ?= 0-5
 PYTHON_EXE ?= python3
 
@@ -60,8 +62,13 @@ keepout:
 
 phy-ir:
 	@mkdir -p $(CHECK_OUT)
-	python3 scripts/check_phy_ir.py --signoff $(SIGNOFF_DIR) 2>&1 | tee $(CHECK_OUT)/phy_ir.log; \
-	  exit $${PIPESTATUS[0]}
+	@status=0; \
+	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) SPEF_TYP=$(SPEF_DIR)/typ_1p20V_25C.spef IR_OUT=$(CHECK_OUT)/phy_ir \
+	  PHY_POWER_MW=$(PHY_POWER_MW) $(CHECK_OPENROAD) scripts/phy_ir.tcl 2>&1 | tee $(CHECK_OUT)/phy_ir.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	python3 scripts/check_phy_ir.py --ir $(CHECK_OUT)/phy_ir 2>&1 | tee -a $(CHECK_OUT)/phy_ir.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status
 
 floorplan-final:
 	@mkdir -p $(CHECK_OUT)
