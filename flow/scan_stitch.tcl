@@ -42,6 +42,17 @@ proc flop_root {inst} {
   return [clock_root [[$inst findITerm CLK] getNet]]
 }
 
+# The register whose D input a flop's Q drives, as a synchronizer's first
+# stage drives its next stage
+proc next_stage {flop} {
+  foreach pin [[[$flop findITerm Q] getNet] getITerms] {
+    if {[[$pin getMTerm] getName] == "D" && [[$pin getInst] findITerm SCD] != "NULL"} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
 proc output_net {inst pin_name net_name} {
   set pin [$inst findITerm $pin_name]
   if {[$pin getNet] == "NULL"} {
@@ -96,16 +107,54 @@ foreach inst [$block getInsts] {
 set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $entries]] {lindex $entry 2}]
 set flop_count [llength $order]
 
+# Synchronizer pairs
+# A synchronizer's first stage may feed its own next stage and nothing else,
+# so the next stage follows it on the chain wherever it was placed, and the
+# two are handed to a stripe together.
+set next_stages [dict create]
+foreach flop $order {
+  if {[string match $synchronizer_first_stage [$flop getName]]} {
+    set next [next_stage $flop]
+    if {$next != "" && $next in $order} {
+      dict set next_stages $flop $next
+    }
+  }
+}
+set followers [dict values $next_stages]
+set units {}
+foreach flop $order {
+  if {$flop in $followers} {
+    continue
+  }
+  if {[dict exists $next_stages $flop]} {
+    lappend units [list $flop [dict get $next_stages $flop]]
+  } else {
+    lappend units [list $flop]
+  }
+}
+
 # Chains
 set tie_master [$db findMaster [lindex $tie_high 0]]
 set latch_master [$db findMaster $lockup_latch]
-set start 0
 set report {}
 set unbounded 0
+set split_pairs 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set length [expr {$flop_count / $scan_chain_count + ($chain < $flop_count % $scan_chain_count)}]
-  set stripe [lrange $order $start [expr {$start + $length - 1}]]
-  incr start $length
+  set stripe {}
+  while {[llength $stripe] < $length && [llength $units] > 0} {
+    set index 0
+    # A pair that would overrun the stripe waits for the next one, and the
+    # nearest single flop takes its place
+    if {[llength $stripe] + [llength [lindex $units 0]] > $length} {
+      set index [lsearch -exact [lmap unit $units {llength $unit}] 1]
+      if {$index < 0} {
+        set index 0
+      }
+    }
+    lappend stripe {*}[lindex $units $index]
+    set units [lreplace $units $index $index]
+  }
 
   # Group the stripe by tree: the head's tree first, then the others, each
   # after its own piece of clk_core. The functional constraints bound only the
@@ -139,6 +188,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set tail [lindex $tails $chain]
   if {$tail != ""} {
     lappend members $tail
+  }
+
+  # Grouping by tree can cut a clk_core pair, so each next stage moves back
+  # behind its first stage
+  dict for {first next} $next_stages {
+    set index [lsearch -exact $members $next]
+    if {[lsearch -exact $members $first] < 0 || $index < 0} {
+      continue
+    }
+    set members [lreplace $members $index $index]
+    set members [linsert $members [expr {[lsearch -exact $members $first] + 1}] $next]
   }
 
   # A chain must not end on a synchronizer's first stage, so the last
@@ -192,6 +252,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set previous_flop $flop
     set previous_root $root
   }
+  dict for {first next} $next_stages {
+    set index [lsearch -exact $members $first]
+    if {$index >= 0 && [lindex $members [expr {$index + 1}]] != $next} {
+      incr split_pairs
+    }
+  }
   set mux_name scan_out_mux_[string range [lindex $scan_out_pads $chain] 6 end]
   [[$block findInst $mux_name] findITerm A1] connect $previous_net
   lappend report [format "%5d %6d %7d %s %s" $chain [llength $members] $lockups \
@@ -202,5 +268,9 @@ set channel [open $result_dir/3_place_scan.rpt w]
 puts $channel "chain  flops lockups first last"
 puts $channel [join $report \n]
 puts $channel "tree changes outside clk_core: $unbounded"
+puts $channel "synchronizer pairs: [dict size $next_stages], split: $split_pairs"
 close $channel
-puts "Scan chains: $scan_chain_count, tree changes outside clk_core: $unbounded"
+puts "Scan chains: $scan_chain_count, tree changes outside clk_core: $unbounded, synchronizer pairs [dict size $next_stages], split $split_pairs"
+if {$split_pairs > 0} {
+  lappend failures "$split_pairs synchronizer first stages are not followed on their chain by their next stage"
+}
