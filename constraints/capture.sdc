@@ -45,9 +45,15 @@ set_input_delay -clock clk_core -min 2.0 $tester_inputs
 
 # Tester outputs
 # hout_clk follows clk_core here and is strobed like the other outputs.
-set tester_outputs [get_ports {hout_clk hout_data[*] hout_valid hin_ready spi_miso irq}]
+set tester_outputs [get_ports {hout_clk hout_data[*] hout_valid hin_ready irq}]
 set_output_delay -clock clk_core -max 10.0 $tester_outputs
 set_output_delay -clock clk_core -min 0.0 $tester_outputs
+
+# spi_miso leaves its flop on the falling edge, as in SPI mode 0, and its 4 mA pad alone takes
+# 5.9 ns into 5 pF at the slow corner, so no tree can bring it in by 30 ns. The tester strobes it
+# on its own edge set, from 10 ns before the next falling edge to that edge.
+set_output_delay -clock clk_core -clock_fall -max 10.0 [get_ports spi_miso]
+set_output_delay -clock clk_core -clock_fall -min 0.0 [get_ports spi_miso]
 
 # PHY ready
 # ready clears only phy_released here, which no test-mode path uses, and
