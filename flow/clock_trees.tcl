@@ -225,16 +225,17 @@ proc align_port_branches {} {
     if {$root == "NULL"} {
       continue
     }
+    # The tree builder and repair may have buffered the branch below its root
     set sum 0.0
     set count 0
-    foreach leaf [[[$root findITerm X] getNet] getITerms] {
-      if {![$leaf isInputSignal] || [[$leaf getInst] findITerm X] == "NULL"} {
-        continue
-      }
-      foreach pin [register_pins [[[$leaf getInst] findITerm X] getNet]] {
+    foreach pin [trace_through_buffers [[$root findITerm X] getNet] load] {
+      if {[[$pin getMTerm] getName] == "CLK" && [[$pin getInst] findITerm SCE] != "NULL"} {
         set sum [expr {$sum + [arrival [$pin getInst] CLK]}]
         incr count
       }
+    }
+    if {$count == 0} {
+      error "port branch of $mux_name reaches no register"
     }
     set branch_mean [expr {$sum / $count}]
     set delay [expr {[register_mean $clock_name] - $branch_mean - $port_clock_align_margin}]
