@@ -211,11 +211,40 @@ proc build_port_branches {} {
   return $leaves
 }
 
+# Clock mux outputs
+# The mux2_2 at each host domain's root drove the wire to the tree builder's
+# root buffer and both branches, 0.2 pF with 0.6 ns of slew at the slow
+# corner. A buffer beside it takes those loads, which brings the whole domain
+# about 0.3 ns in, in the test modes too, where the hin domain cannot reach
+# clk_core's arrival.
+proc buffer_mux_outputs {} {
+  global port_clock_muxes port_clock_root_buffer
+  set block [ord::get_db_block]
+  foreach mux_name $port_clock_muxes {
+    set mux [$block findInst $mux_name]
+    set prefix [string map {u_core. "" .u_cell ""} $mux_name]
+    set mux_net [[$mux findITerm X] getNet]
+    set loads [lmap pin [$mux_net getITerms] {expr {[$pin getInst] == $mux ? [continue] : $pin}}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_root_buffer] ${prefix}_output]
+    set net [odb::dbNet_create $block ${prefix}_output_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $mux_net
+    [$buffer findITerm X] connect $net
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $net
+    }
+    set box [$mux getBBox]
+    place_near $buffer [$box xMax] [$box yMin]
+  }
+}
+
 # The host input registers feed the hin FIFO, whose registers sit at the
 # end of a deeper tree. A port branch ahead of them by 2 ns needed a hold
 # delay on every path into the FIFO, so the branch is delayed at its root to
 # arrive with the rest of its domain. The delay then goes on the pad inputs,
-# once for each port.
+# once for each port. The hout branch is aligned the same way, because its
+# registers must stay within 0.5 ns of their domain's mean.
 proc align_port_branches {} {
   global port_clock_align port_clock_align_margin
   set block [ord::get_db_block]
@@ -244,6 +273,76 @@ proc align_port_branches {} {
       set cells [add_delay [$root findITerm A] $delay ${prefix}_port_delay]
     }
     puts [format "Port branch of %s: %.2f ns, domain mean %.2f ns, %d delay cells" $mux_name $branch_mean [register_mean $clock_name] $cells]
+  }
+}
+
+# Remote branches
+# Each host domain has its reset synchronizer in reset_ctrl, above the south
+# SRAM row, while the rest of the domain sits in the host band. On the mux's
+# net those two flops stretched the tree builder's tree over the SRAM row, and
+# every register of the domain came out late, in the test modes up to 1.3 ns
+# after clk_core's. They move to a buffer of their own at the mux before the
+# tree builder runs, so that the domain's tree spans the band alone, and the
+# buffer is joined to the mux output again afterwards. The branch is left
+# ahead of its domain and not delayed. Only resets leave these flops, whose
+# removal the repair covers, and in the test modes the branch then arrives
+# near clk_core's mean where the rest of the domain cannot.
+
+proc build_remote_branches {} {
+  global port_clock_muxes port_clock_root_buffer
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  lassign [host_band_box] x0 y0 x1 y1
+  foreach mux_name $port_clock_muxes {
+    set mux [$block findInst $mux_name]
+    set mux_net [[$mux findITerm X] getNet]
+    set remote {}
+    foreach pin [$mux_net getITerms] {
+      set inst [$pin getInst]
+      if {$inst == $mux || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {([$box yMin] + [$box yMax]) / 2 > $y1} {
+        lappend remote $pin
+      }
+    }
+    if {[llength $remote] == 0} {
+      continue
+    }
+    set prefix [string map {u_core. "" .u_cell ""} $mux_name]
+    set root [odb::dbInst_create $block [$db findMaster $port_clock_root_buffer] ${prefix}_remote_root]
+    set root_net [odb::dbNet_create $block ${prefix}_remote_clk]
+    $root_net setSigType CLOCK
+    [$root findITerm A] connect $mux_net
+    [$root findITerm X] connect $root_net
+    set mux_box [$mux getBBox]
+    place_near $root [$mux_box xMax] [$mux_box yMin]
+    foreach pin $remote {
+      $pin disconnect
+      $pin connect $root_net
+    }
+    puts "Remote branch of $mux_name: [llength $remote] registers above the host band"
+  }
+}
+
+proc join_remote_branches {} {
+  global port_clock_muxes
+  set block [ord::get_db_block]
+  foreach mux_name $port_clock_muxes {
+    set prefix [string map {u_core. "" .u_cell ""} $mux_name]
+    set root [$block findInst ${prefix}_remote_root]
+    if {$root == "NULL"} {
+      continue
+    }
+    set mux_net [[[$block findInst $mux_name] findITerm X] getNet]
+    set input [$root findITerm A]
+    set old_net [$input getNet]
+    if {$old_net != $mux_net} {
+      $input disconnect
+      $input connect $mux_net
+      remove_idle_buffers $old_net
+    }
   }
 }
 

@@ -17,6 +17,7 @@ set_physical_options
 # Non-default rules are left off, since repair after the tree stops on them,
 # and so are dummy loads, whose master the tree builder cannot find with two
 # corners loaded (CTS-0118).
+build_remote_branches
 repair_clock_inverters
 clock_tree_synthesis \
   -sink_clustering_enable \
@@ -28,12 +29,14 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
+join_remote_branches
 claim_host_band
 detailed_placement
 
 # Port register branches, leaf balancing and test-mode feeds, on placement
 # parasitics with every clock propagated
 set port_leaves [build_port_branches]
+buffer_mux_outputs
 read_constraints 1
 estimate_parasitics -placement
 foreach clock_name $balance_clocks {
