@@ -298,7 +298,7 @@ set port_clock_muxes {u_core.u_hin_clk_mux.u_cell u_core.u_hout_clk_mux.u_cell}
 set port_clock_root_buffer sg13g2_buf_16
 set port_clock_leaf_buffer sg13g2_buf_8
 set port_clock_group_size 4
-set port_clock_align {u_core.u_hin_clk_mux.u_cell hin_clk}
+set port_clock_align {u_core.u_hin_clk_mux.u_cell hin_clk u_core.u_hout_clk_mux.u_cell hout_refclk}
 set port_clock_align_margin 0.3
 
 # Leaves whose registers arrive more than the tolerance ahead of this share
