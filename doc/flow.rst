@@ -209,8 +209,19 @@ covers any skew, and a latch there, transparent while the launching clock is
 high, would hold the bit for a whole extra cycle. The other way round the
 latch is needed even inside one tree. Without it ``spi_miso``'s falling-edge
 flop took the bit of the rising-edge flop before it in the same cycle, and its
-chain shifted one cycle short of the flop count. No chain ends on a
-synchronizer's first stage.
+chain shifted one cycle short of the flop count.
+
+The crossing rules let a synchronizer's first stage feed its own next stage
+and nothing else, so its scan output may only go there too. The stitcher finds
+each first stage (a flop named ``*.stage1*``) and the flop whose D input its Q
+drives, and keeps the two together. The pair goes to one stripe as a unit, and
+when it would overrun the stripe by one flop, the nearest single flop takes its
+place. Inside the stripe the next stage follows its first stage directly,
+after the grouping by tree, so no lockup latch or other flop ever hangs on a
+first stage. For example, ``u_reset_ctrl.u_phy_sync.stage1`` used to feed a
+lockup latch (``scan_lockup_0_2``) besides ``stage2``. The design has 55 such
+pairs, and the place stage fails if any of them is split. No chain ends on a
+synchronizer's first stage either.
 
 Placement
 ---------
@@ -251,8 +262,25 @@ so leaf clusters hold at most 8 sinks and the trunks are buffered every
 stops on the first (ODB-0445), and the tree builder finds no master for the
 second with two corners loaded (CTS-0118).
 
-Three adjustments follow the tree builder (flow/clock_trees.tcl), measured on
+Remote branches. Each host domain has its reset synchronizer in
+``reset_ctrl``, above the south SRAM row, while the rest of the domain is in
+the host band. With those two flops on the mux's net, the tree builder spread
+each host tree over the SRAM row. Its branch points landed on the macros and
+were legalized up to 1 mm away, and every register of the domain was timed to
+the far end. In the test modes the hout registers then came 1.3 ns after
+clk_core's. Ahead of the tree builder, the flops above the band move to a
+sg13g2_buf_16 of their own at the mux, so the host trees span the band alone.
+After the tree is built, the buffer is joined straight to the mux output. The
+branch is not delayed, because only resets leave these flops, and in the test
+modes it then arrives near clk_core's registers.
+
+Four adjustments follow the tree builder (flow/clock_trees.tcl), measured on
 placement parasitics with every clock propagated.
+
+Mux outputs. The sg13g2_mux2_2 at the root of each host domain drove the wire
+to the tree builder's root buffer and both branches, about 0.2 pF with 0.6 ns
+of slew at the slow corner. A sg13g2_buf_16 beside it now takes all those
+loads, which brings the domain about 0.2 ns in.
 
 Port register branches. The registers at the host pads (the 18 that take
 ``hin_data``, ``hin_valid`` and ``hout_ready`` and the 18 that drive
@@ -260,11 +288,14 @@ Port register branches. The registers at the host pads (the 18 that take
 leaves and get a branch of their own. A sg13g2_buf_16 at the domain's clock mux
 drives one sg13g2_buf_8 for each group of four neighbours along the pad row.
 The tree builder had spread the hout_refclk registers over its levels, 0.91 ns
-from their mean after routing, against the specification's 0.5 ns. The hin
-branch is then delayed at its root until it arrives 0.3 ns ahead of the mean of
-its domain, whose registers (the hin FIFO) sit at the end of a deeper tree. An
-early branch would need a hold delay on each of the 2,048 paths into the FIFO,
-where the late one needs it once at each pad input.
+from their mean after routing, against the specification's 0.5 ns. Each
+branch is then delayed at its root until it arrives 0.3 ns ahead of the mean
+of its domain, whose registers (the hin FIFO, the hout FIFO's read side) sit at
+the end of a deeper tree. An early hin branch would need a hold delay on each
+of the 2,048 paths into the FIFO, where the late one needs it once at each pad
+input. The mean of a branch is taken over every register below its root,
+through any buffer that repair put between a leaf and its registers. The ECO
+stage aligns both branches again on the extraction.
 
 Leaf balancing. The tree builder balances each gated net on its own, and the
 clock gates only as sinks of the net above, so the clk_core registers arrived
@@ -282,7 +313,12 @@ test-mode ports. For each mux a target arrival at the test input is derived
 (the clk_core mean, less the mux, less the domain's own insertion), and the
 input is fed through a buffer every 700 um from the clk_core tree net that
 comes nearest it, with delay cells if it arrives early. The hin mux, furthest
-from the clk_core pad, cannot reach its target and takes the earliest feed.
+from the clk_core pad, cannot reach its target and takes the earliest feed,
+straight from the pad. Its domain's tree is deeper than the rest of clk_core's
+below the feed, so in the test modes the hin registers arrive about 0.7 ns
+after clk_core's mean on the tree stage's estimate (capture mode, slow corner),
+inside the 1.2 ns limit, and the hold repair below covers the paths between
+the two.
 
 The SDC is then read again with ``::clock_tree_built`` set, so every clock is
 propagated, and timing is repaired with the slow and fast corners loaded
