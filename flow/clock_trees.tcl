@@ -215,7 +215,7 @@ proc build_port_branches {} {
 # The mux2_2 at each host domain's root drove the wire to the tree builder's
 # root buffer and both branches, 0.2 pF with 0.6 ns of slew at the slow
 # corner. A buffer beside it takes those loads, which brings the whole domain
-# about 0.3 ns in, in the test modes too, where the hin domain cannot reach
+# about 0.2 ns in, in the test modes too, where the hin domain cannot reach
 # clk_core's arrival.
 proc buffer_mux_outputs {} {
   global port_clock_muxes port_clock_root_buffer
