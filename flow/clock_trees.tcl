@@ -284,9 +284,10 @@ proc align_port_branches {} {
 # after clk_core's. They move to a buffer of their own at the mux before the
 # tree builder runs, so that the domain's tree spans the band alone, and the
 # buffer is joined to the mux output again afterwards. The branch is left
-# ahead of its domain and not delayed. Only resets leave these flops, whose
-# removal the repair covers, and in the test modes the branch then arrives
-# near clk_core's mean where the rest of the domain cannot.
+# ahead of its domain and not delayed. Only the domain's reset, whose removal
+# the repair covers, and the acknowledgement to clk_core leave these flops,
+# and in the test modes the branch then arrives near clk_core's mean where
+# the rest of the domain cannot.
 
 proc build_remote_branches {} {
   global port_clock_muxes port_clock_root_buffer
