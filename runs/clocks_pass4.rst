@@ -154,8 +154,8 @@ What still fails
 Test-mode hold is repaired once, at the tree stage, on placement estimates.
 Before the ECO this pass's final database still read -0.43 ns on the hout gray
 synchronizer in shift mode, and the ECO stage repairs the functional mode
-only. The ECO's port alignment also delayed the hin port branch, so the pad
-registers now miss hold against the tester's 2 ns inputs by 0.59 ns. The next
+only. The ECO's port alignment also delayed the hin port branch, and the pad
+registers miss hold against the tester's 2 ns inputs by 0.59 ns. The next
 step is hold repair under the capture constraints in the ECO stage, on the
 extraction. The ``hout_clk`` output miss, the slew on the hout gray
 synchronizer's clock pins and the remaining port skew (0.03 ns over in each
