@@ -26,6 +26,15 @@ opt -purge
 # No latches are expected anywhere
 select -assert-none {t:$_DLATCH*} {t:$_SR_*}
 
+# Register names on the flops
+# The kit has no set flop, so a register that resets to 1 is mapped to a reset
+# flop between inverters, and ABC takes its name away with them. Every flop is
+# named after its register here, in the form that the sign-off rtl check reads
+# (free_words[130]$_DFF_PN1_). Renaming only some of them reorders ABC's inputs
+# and changes its mapping. Tcl has a rename of its own, hence the yosys prefix.
+splitnets
+yosys rename -wire {t:$_DFF*}
+
 # Technology mapping
 set dont_use_args {}
 foreach cell $dont_use_cells {
@@ -40,7 +49,10 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 opt_clean -purge
 
-# Cells take the names of the nets they drive, so registers keep theirs
+# Cells take the names of the nets they drive, so registers keep theirs. Only
+# the set flops keep the names given before mapping. The others go back to the
+# form that the place and scan stages match (frame_length[0]_sg13g2_dfrbpq_1_Q).
+yosys rename -hide {c:*$_DFF*} {c:*$_DFF_??1_} %d {c:*$_DFFE_??1?_} %d
 autoname
 
 # Checks and reports
