@@ -157,14 +157,25 @@ ir and gatesim of the final netlist stay open with a reason that starts
 ``tool:``. The project's IR check at the PHY reads sign-off's IR output, so it
 cannot run either.
 
+Placement with the new names
+----------------------------
+
+The flow is otherwise untouched, but the new names change the placement.
+``make -C flow place`` at six threads on one CPU reproduces the third pass's
+placement exactly from its own netlist (the same DEF, 13 estimated global-route
+overflows). From the committed synthesis it gives another placement, with 461
+estimated overflows (Metal2 155, Metal3 11, Metal4 294, Metal5 1), the same at
+one thread. Every stage ran without failure, the floorplan check passed on the
+placed database (eight chains of 1,022 flops, 49.0% utilization at placement),
+and the rtl check and equiv pass on it too, scan flops included (588 s and
+31 s). Only names differ from the third pass's netlist, which has the same
+cells and which equiv proves equal, so it is the names that move the placement.
+
 What was not run
 ----------------
 
 The third pass's database keeps its old names, so its rtl check still fails
-until the flow runs again from this synthesis. The check has not yet been run
-on a placed and routed database with the new names. The flow on the committed
-synthesis ran only through placement (``make -C flow place``), at one thread,
-with no failure, and the floorplan check passed on that database (eight chains
-of 1,022 flops, 49.0% utilization at placement). One thread places differently
-from the flow's six, so its estimate of 461 global-route overflows is not
-compared with the third pass's 13. Power, ir and gatesim did not run.
+until the flow runs again from this synthesis. The new synthesis has not been
+routed, so the rtl check has not run on a routed database, and whether global
+routing clears the 461 estimated overflows is not known. Power, ir and gatesim
+did not run.
