@@ -170,12 +170,29 @@ placed database (eight chains of 1,022 flops, 49.0% utilization at placement),
 and the rtl check and equiv pass on it too, scan flops included (588 s and
 31 s). Only names differ from the third pass's netlist, which has the same
 cells and which equiv proves equal, so it is the names that move the placement.
+The clock tree and global route stages (``make -C flow grt``, six threads on
+one CPU) then ran without failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - overflow
+     - clk_core setup WNS (flow's estimate)
+     - design area
+   * - third pass
+     - none
+     - -0.04 ns
+     - 2,658,397 um2
+   * - committed synthesis
+     - none
+     - -0.06 ns
+     - 2,658,956 um2
 
 What was not run
 ----------------
 
 The third pass's database keeps its old names, so its rtl check still fails
-until the flow runs again from this synthesis. The new synthesis has not been
-routed, so the rtl check has not run on a routed database, and whether global
-routing clears the 461 estimated overflows is not known. Power, ir and gatesim
-did not run.
+until the flow runs again from this synthesis. The new synthesis went through global
+route only, so detailed routing, the ECO stage and the rtl check on a routed
+database were not run. Power, ir and gatesim did not run.
