@@ -56,7 +56,7 @@ proc add_via_stack {wire x y layers} {
 }
 
 # Core grid
-# The straps match the PHY's supply pins: TopMetal1 straps land on its south
+# The straps follow the PHY's supply pins: TopMetal1 straps land on its south
 # pins and TopMetal2 straps on its west pins, each net every 160 um, so the
 # grid stops at the PHY's edge right under its own pins.
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -66,12 +66,13 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
   -core_offsets $core_ring_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 
-# pdngen puts the first strap's edge half a pitch less half a width past the
-# offset, so that is taken off here.
+# Each strap is centred on its PHY pin. pdngen puts the first strap's edge
+# half a pitch less half a width past the offset, so that is taken off here.
 set strap_spacing [expr {$phy_strap_step - $strap_width}]
 set strap_lead [expr {($strap_pitch - $strap_width) / 2.0}]
-set vertical_offset [expr {fmod($phy_x + $phy_vdd_pin_x - $core_llx - $strap_lead + 2 * $strap_pitch, $strap_pitch)}]
-set horizontal_offset [expr {fmod($phy_y + $phy_vdd_pin_y - $core_lly - $strap_lead + 2 * $strap_pitch, $strap_pitch)}]
+set strap_edge [expr {($phy_pin_width - $strap_width) / 2.0}]
+set vertical_offset [expr {fmod($phy_x + $phy_vdd_pin_x + $strap_edge - $core_llx - $strap_lead + 2 * $strap_pitch, $strap_pitch)}]
+set horizontal_offset [expr {fmod($phy_y + $phy_vdd_pin_y + $strap_edge - $core_lly - $strap_lead + 2 * $strap_pitch, $strap_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $vertical_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \

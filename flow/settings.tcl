@@ -181,14 +181,20 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 
 # Power grid
-# The PHY's supply pins repeat every 160 um, VDD then VSS 80 um on, along its
-# south edge (TopMetal1, first VDD at 35 um) and its west edge (TopMetal2,
-# first VDD at 55 um). The core straps take the same widths and steps.
-set core_ring_width 5.0
-set core_ring_spacing 2.0
+# The PHY's supply pins, 10 um wide, repeat every 160 um, VDD then VSS 80 um
+# on, along its south edge (TopMetal1, first VDD at 35 um) and its west edge
+# (TopMetal2, first VDD at 55 um). The core straps take the same steps. At the
+# pins' width the static drop read 4.7% of VDD on the third pass's database
+# (doc/spec.rst, Power), so the straps are 30 um wide, and the ring is as wide
+# as the gap to the pads allows. Its TopMetal1 sides (west and east) leave room
+# for the PHY's analog supply stacks 12 to 16 um inside the east pads, and its
+# TopMetal2 sides (south and north) fit the 35 um north gap.
+set core_ring_width {10.0 12.0}
+set core_ring_spacing {2.0 2.0}
 set core_ring_offset 4.5
 set rail_width 0.44
-set strap_width 10.0
+set phy_pin_width 10.0
+set strap_width 30.0
 set strap_pitch 160.0
 set phy_strap_step 80.0
 set phy_vdd_pin_x 35.0
