@@ -7,6 +7,11 @@ from pathlib import Path
 WIDTH = 640.0
 HEIGHT = 480.0
 
+# Routing grid of the chip's Metal2 to Metal5, on which the floorplan places
+# the PHY's origin
+TRACK_X = 0.48
+TRACK_Y = 0.42
+
 # Pin clearance to the obstruction around it, per layer
 CLEARANCE = {"Metal2": 0.24, "Metal3": 0.24, "Metal4": 0.24, "Metal5": 0.24,
              "TopMetal1": 1.64, "TopMetal2": 2.0}
@@ -32,6 +37,18 @@ MAX_LOAD = 0.3
 
 def round_grid(value, grid=0.005):
     return round(round(value / grid) * grid, 3)
+
+
+def track_span(centre, pitch, tracks=5):
+    """Returns the edges of a pin that covers this many tracks about the one nearest centre.
+
+    The edges lie halfway between tracks, so that a wire or via on any track
+    that touches the pin lies wholly on it. An edge on or near a track let the
+    router leave a pin with half a wire outside it, inside the PHY's outline.
+    """
+    middle = pitch * round(centre / pitch)
+    half = pitch * (tracks // 2) + pitch / 2
+    return middle - half, middle + half
 
 
 def pin_plan():
@@ -75,7 +92,8 @@ def pin_plan():
             use = "POWER" if name == "VDDA" else "GROUND"
             pins.append((name, "INOUT", use, "TopMetal1", (x - 5.0, HEIGHT - 5.0, x + 5.0, HEIGHT)))
         else:
-            pins.append((name, "INOUT", "SIGNAL", "Metal4", (x - 1.0, HEIGHT - 2.0, x + 1.0, HEIGHT)))
+            left, right = track_span(x, TRACK_X)
+            pins.append((name, "INOUT", "SIGNAL", "Metal4", (left, HEIGHT - 2.0, right, HEIGHT)))
 
     # East edge, north to south, in the pad order
     east = []
@@ -88,7 +106,8 @@ def pin_plan():
             use = "POWER" if name == "VDDA" else "GROUND"
             pins.append((name, "INOUT", use, "TopMetal2", (WIDTH - 5.0, y - 5.0, WIDTH, y + 5.0)))
         else:
-            pins.append((name, "INOUT", "SIGNAL", "Metal5", (WIDTH - 2.0, y - 1.0, WIDTH, y + 1.0)))
+            bottom, top = track_span(y, TRACK_Y)
+            pins.append((name, "INOUT", "SIGNAL", "Metal5", (WIDTH - 2.0, bottom, WIDTH, top)))
 
     return [(n, d, u, l, tuple(round_grid(v) for v in r)) for n, d, u, l, r in pins]
 
