@@ -822,6 +822,18 @@ The PHY's digital supply is fed from our grid, and its own grid adds to our drop
 so our drop at the PHY's VDD and VSS pins is held to 1.5% and the PHY keeps the
 other 1.5%.
 
+The straps follow the PHY's supply pins, each net every 160 um, and were first
+as wide as those pins (10 um). On the third pass's routed database the
+project's IR check (OpenROAD's static analysis from the four VDD/VSS pad
+pairs, typical corner, default activity, 139 mW on VDD with 25 mW for the
+PHY) read 4.7% on VDD at the worst node and 2.4% at the PHY's VDD pin. The
+drop is spread over the whole mesh rather than the rails, so the straps are now
+30 um wide and the ring as wide as the gaps to the pads allow (10 um on
+TopMetal1, 12 um on TopMetal2). The same analysis on that database with 30 um
+straps read 3.8% with the old ring and 3.1% with an 18 um ring, and 1.2% to
+1.8% at the PHY's pins. The worst node lies in the ``dll_rx`` CRC logic, whose
+XOR trees carry the highest activity that the analysis propagates.
+
 Sizes and margins
 -----------------
 
