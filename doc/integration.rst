@@ -72,6 +72,22 @@ takes every domain's reset from the ``rst_n`` pad. With ``scan_en`` high the
 eight scan chains shift in on ``hin_data[7:0]`` and out on ``hout_data[7:0]``
 at up to 25 MHz. The tester holds ``rst_n`` high while it shifts.
 
+The test-mode constraints assume this tester timing about the rising edge of
+``clk_core`` at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - tester timing
+   * - inputs, scan inputs among them
+     - change between 2 ns and 10 ns after the rising edge
+   * - ``hout_clk``, ``hout_data``, ``hout_valid``, ``hin_ready``, ``irq``
+     - strobed from 30 ns to the next rising edge
+   * - ``spi_miso``
+     - strobed from 10 ns before the next falling edge to that edge, because it
+       leaves its flop on the falling edge as in SPI mode 0
+
 PHY
 ---
 
