@@ -27,13 +27,16 @@ write_verilog -remove_cells $physical_only $result_dir/6_final.v
 file copy -force $sdc_file $result_dir/6_final.sdc
 
 # Parasitics
-# One nominal extraction, scaled to the slow and fast corners.
+# One nominal extraction, with capacitance scaled by 12% either way for the
+# slow and fast corners. Each adjust_rc scales the extracted values, not the
+# last adjusted ones, so the fast factor is given whole. The third pass's
+# fast SPEF, written with 0.89 / 1.11, came out at 80% of nominal.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $result_dir/6_final_typ.spef
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $result_dir/6_final_slow.spef
-adjust_rc -res_factor [expr {0.89 / 1.11}] -cc_factor [expr {0.89 / 1.11}] -gndc_factor [expr {0.89 / 1.11}]
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $result_dir/6_final_fast.spef
 
 # Timing on the extracted parasitics

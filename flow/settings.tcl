@@ -352,8 +352,8 @@ set decap_target 20000
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Parasitics for the hand-off, one SPEF per corner from the kit's rules.
-# The rules hold one nominal model, scaled by 11% either way as sign-off
-# extracts the slow and fast corners.
+# The rules hold one nominal model, and the slow and fast corners scale its
+# capacitance by 12% either way, as sign-off extracts them.
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
 # GDS
