@@ -3,15 +3,18 @@ design = "design.json"
 # Every tool's time-out times four: a whole run reads a 4.36 x 2.0 mm die flat
 patience = 4
 
-# The flow's result folder, which -D result=FOLDER replaces
+# The flow's result folder and the stage whose database and GDS are judged,
+# which -D result=FOLDER and -D stage=NAME replace. The ECO stage's own
+# extraction reads the final stage's database.
 [vars]
 result = "build/flow"
+stage = "7_eco"
 
 # The ECO stage's database and GDS, which the flow makes from the final one
 [files]
 synth = "$result/1_synth.v"
-odb = "$result/7_eco.odb"
-gds = "$result/7_eco.gds"
+odb = "$result/$stage.odb"
+gds = "$result/$stage.gds"
 
 # Pads
 [[corner]]
