@@ -111,10 +111,24 @@ $(RESULT_DIR)/6_final.odb: $(RESULT_DIR)/6_final.inputs
 	$(OPENROAD) -log $(RESULT_DIR)/6_final.log $(FLOW_DIR)/final.tcl
 
 $(RESULT_DIR)/7_eco.inputs: $(RESULT_DIR)/6_final.odb FORCE
-	$(call stamp,$(STAGE_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trees.tcl $< $(SDC_FILE) $(PHY_CORNER_VIEWS))
+	$(call stamp,$(STAGE_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trees.tcl $< $(SDC_FILE) $(PROJECT_DIR)/constraints/capture.sdc $(PHY_CORNER_VIEWS) $(PHY_LIB_TYP))
+
+# The ECO repairs on sign-off's own extraction, which the parasitics check
+# writes, in two rounds: the first on the final database, the second on the
+# first round's routed result. Each round runs eco.tcl twice, for the
+# functional mode and then for the test modes with placement and routing.
+ECO_EXTRACT := cd $(PROJECT_DIR) && taskset -c $(CPUS) signoff run signoff/spfi_chip.toml \
+  -D result=$(RESULT_DIR) -j $(THREADS) --only parasitics
+
+define eco_round
+	$(ECO_EXTRACT) -D stage=$(2) --out $(RESULT_DIR)/7_eco_$(1)_extraction > $(RESULT_DIR)/7_eco_$(1)_extraction.log
+	ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_STEP=func $(OPENROAD) -log $(RESULT_DIR)/7_eco_$(1)_func.log $(FLOW_DIR)/eco.tcl
+	ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_STEP=test $(OPENROAD) -log $(RESULT_DIR)/7_eco_$(1)_test.log $(FLOW_DIR)/eco.tcl
+endef
 
 $(RESULT_DIR)/7_eco.odb: $(RESULT_DIR)/7_eco.inputs
-	$(OPENROAD) -log $(RESULT_DIR)/7_eco.log $(FLOW_DIR)/eco.tcl
+	$(call eco_round,1,6_final,7_eco_1)
+	$(call eco_round,2,7_eco_1,7_eco)
 
 $(PHY_GDS): $(PHY_LEF) $(PROJECT_DIR)/scripts/gen_phy_abstract.py
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/gen_phy_abstract.py --lef $(PHY_LEF) --out $@

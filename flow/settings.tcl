@@ -356,6 +356,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # capacitance by 12% either way, as sign-off extracts them.
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
+# ECO
+# The ECO repairs on sign-off's own extraction of the final database, one
+# SPEF for each of the flow's corners, named as sign-off names them
+set eco_extraction_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+# Buffer for the loads of a pin that the extraction still shows over its limit
+set eco_load_buffer sg13g2_buf_4
+
 # GDS
 # The SRAM's layout holds a few empty placeholder cells. The seal ring and
 # the kit's metal fill are added to the top cell. Activ and GatPoly fill is
