@@ -67,13 +67,16 @@ synthesis.
    * - ``eco``
      - eco.tcl, gds.tcl, gds.py
      - 7_eco.odb, .def, .v, .gds and reports
-     - on the extracted parasitics of the final stage: each host port branch
+     - two rounds, each on sign-off's own extraction of its input (6_final.odb,
+       then the first round's 7_eco_1.odb): each host port branch
        delayed to its domain's mean arrival, clock pins over 130 ps given a
        larger or a nearby driver, slew and capacitance repair with
-       ``test_mode`` free, setup and hold repair at both corners,
-       the new and resized cells placed with every other cell held, their nets
-       routed again, antenna rounds, filler, then the GDS as above; sign-off
-       and the project's checks read this database
+       ``test_mode`` free and a buffer at each pin that the extraction still
+       shows over its limit, setup and hold repair in the functional mode and
+       hold repair in the test modes at three corners, the new and resized
+       cells placed with every other cell held, their nets routed again,
+       antenna rounds, filler, then the GDS as above; sign-off and the
+       project's checks read this database
    * - ``views``
      - views.tcl
      - views/
@@ -348,9 +351,69 @@ Liberty gives no capacitance for them. Filler cells after routing are
 sg13g2_fill_1 to sg13g2_fill_8 only.
 
 Parasitics come from one extraction with the platform's rules, written as the
-typical SPEF and scaled by 11% either way for the slow and fast ones, as
-sign-off extracts its corners. The database, DEF and netlist are written
-before extraction.
+typical SPEF, with capacitance scaled by 12% either way for the slow and fast
+ones, as sign-off extracts its corners. The database, DEF and netlist are
+written before extraction.
+
+ECO
+---
+
+The ECO stage repairs the routed database against the parasitics that
+sign-off will time it with, in two rounds. Each round starts with ``signoff
+run --only parasitics`` on its input database (``-D stage=6_final``, then
+``-D stage=7_eco_1``), whose output folder (7_eco_1_extraction/ and
+7_eco_2_extraction/) holds one SPEF for each corner. The first round repairs
+6_final.odb and writes 7_eco_1.odb. Routing its changes moves the figures
+that it repaired against, so the second round reads the extraction of that
+result and writes 7_eco.odb. eco.tcl runs twice in each round, because a
+session holds one set of constraints:
+
+* ``ECO_STEP=func`` reads the input with func.sdc at the slow, typical and
+  fast corners, as sign-off times hold at all three. It aligns the host port
+  branches, repairs clock pin slew, then slew, capacitance and fanout, setup,
+  and hold, and writes 7_eco_ROUND_func.odb.
+* ``ECO_STEP=test`` reads that database with capture.sdc and ``scan_en`` free,
+  which covers both test modes as in the tree stage, and repairs hold and
+  removal. It then places and routes what changed and writes the round's
+  output.
+
+Every net starts from the extraction, but the repair must also have an
+estimate to fall back on, so the script runs ``estimate_parasitics
+-placement`` before ``read_spef``. The repair then estimates each net that it
+edits. Nets on cells that the round added no longer match the extraction and
+keep their estimate. Edits made through odb (the port branches and clock
+buffers) leave the estimator's record of changed nets stale, and the next
+repair stops with EST-0104, so the extraction is read again after them.
+
+``repair_design`` judges a net by its own Steiner estimate, which read
+0.19 pF on the output of the hin port's ``seen_count[1]`` where the
+extraction gave 0.34 pF, so it passes some nets that sign-off fails. After it,
+every driver that the extraction still shows over its capacitance limit at
+the slow corner gets a ``sg13g2_buf_4`` beside it for all its loads, and
+every macro input over its slew limit gets one beside the pin. Likewise an
+end that ``repair_timing -hold`` leaves negative gets a delay cell at its own
+pin.
+
+The legalizer moves only new and resized cells, the others being locked
+around it. New cells inside the host band join its group, but a buffer
+outside it that drives members alone stays out. The band's own rule for such
+buffers, which suits the earlier stages, moved three of ``repair_design``'s
+long-wire repeaters 1 mm south into the band. A net is routed again when a
+cell on it is new or resized or one of its pins moved to another net (a pin
+swap, or the loads of a buffer that setup repair removed). The incremental
+global router counts a net as changed only when it sees the edit, and the
+first session's edits came before it started, so one pin of each such net is
+connected again after ``global_route -start_incremental``.
+
+The reports 7_eco_ROUND_func_before.rpt, _func_after.rpt and _test_after.rpt
+give the worst slacks and the limit violations on the extraction and
+estimates, before routing. The routed figures are sign-off's. In the third
+pass the ECO read the final stage's SPEF but had no estimate for the nets it
+edited (EST-0027), so a new buffer saw its pins and no wire. Its closing
+report then estimated from global routes that the incremental router had made
+for the 697 rerouted nets alone, which left every other net without wire
+capacitance. It read +1.26 ns on the hin FIFO's read path where sign-off read
+-2.60 ns on the same database (runs/eco_pass3.rst).
 
 GDS
 ---
