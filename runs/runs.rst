@@ -209,3 +209,12 @@ six-thread runs of the same inputs.
      - 13
      - not run
      - 860,857
+   * - eco_pass3 (three threads, two ECO rounds on sign-off's extraction)
+     - ECO of e1c3274 on the final database of pass3_vc9
+     - ECO database, routed; no GDS
+     - -0.63 (clk_core, func, slow, sign-off); -0.38 after round 1
+     - 21 endpoints, -6.09
+     - met in func, shift and capture at all three corners
+     - none at global route
+     - router 0 markers, 0 opens; drc not run
+     - not measured
