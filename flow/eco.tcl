@@ -223,6 +223,11 @@ if {$step eq "func"} {
   # clk_core would pass every mux.
   unset_case_analysis [get_ports test_mode]
   set_false_path -from [get_ports test_mode]
+
+  # A buffer that a round adds is placed on an estimate and routed later. The
+  # second round on the third pass added a buf_1 that routed to 378 fF and
+  # became the worst setup path, so the ECO's repeaters start at buf_2.
+  set_dont_use [get_lib_cells */sg13g2_buf_1]
   repair_design
   set_case_analysis 0 [get_ports test_mode]
   buffer_overloaded_pins eco_load
