@@ -146,12 +146,18 @@ $(RESULT_DIR)/7_eco.gds.inputs: $(RESULT_DIR)/7_eco.odb $(PHY_GDS) FORCE
 $(RESULT_DIR)/7_eco.gds: $(RESULT_DIR)/7_eco.gds.inputs
 	GDS_STEM=7_eco taskset -c $(CPUS) tclsh $(FLOW_DIR)/gds.tcl > $(RESULT_DIR)/7_eco_gds.log 2>&1
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of every mode
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of every mode, from
+# the ECO stage's database and sign-off's extraction of it
 VIEW_DIR ?= $(RESULT_DIR)/views
-views: $(RESULT_DIR)/6_final.gds
+VIEW_EXTRACTION := $(RESULT_DIR)/7_eco_views_extraction
+views: $(RESULT_DIR)/7_eco.gds
 	mkdir -p $(VIEW_DIR)
-	cp $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final_slow.spef \
-	  $(RESULT_DIR)/6_final_typ.spef $(RESULT_DIR)/6_final_fast.spef $(VIEW_DIR)/
+	$(ECO_EXTRACT) -D stage=7_eco --out $(VIEW_EXTRACTION) > $(VIEW_EXTRACTION).log
+	cp $(RESULT_DIR)/7_eco.gds $(VIEW_DIR)/spfi_chip.gds
+	cp $(RESULT_DIR)/7_eco.v $(VIEW_DIR)/spfi_chip.v
+	cp $(VIEW_EXTRACTION)/parasitics/slow_1p08V_125C.spef $(VIEW_DIR)/spfi_chip_slow.spef
+	cp $(VIEW_EXTRACTION)/parasitics/typ_1p20V_25C.spef $(VIEW_DIR)/spfi_chip_typ.spef
+	cp $(VIEW_EXTRACTION)/parasitics/fast_1p32V_m40C.spef $(VIEW_DIR)/spfi_chip_fast.spef
 	cp $(PROJECT_DIR)/constraints/*.sdc $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_TYP) $(PHY_LIB_FAST) $(PHY_GDS) $(VIEW_DIR)/
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) -log $(RESULT_DIR)/views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set view_dir $result_dir/views
 set corner $::env(VIEW_CORNER)
 
-read_db $result_dir/6_final.odb
+read_db $result_dir/7_eco.odb
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
@@ -14,5 +14,5 @@ foreach lib [dict get [list slow $slow_libs typ $typical_libs fast $fast_libs] $
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
-read_spef $result_dir/6_final_$corner.spef
+read_spef $view_dir/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
