@@ -77,7 +77,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_s
   -pitch $strap_pitch -offset $vertical_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $horizontal_offset -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail meets a strap through a stack of at most 12 cuts a layer, as wide
+# as a 10 um strap's stack was on the upper vias, because full 30 um stacks took
+# 18% of the Metal2 and Metal4 tracks and placement then read 1,421 overflows
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid: Metal5 stripes across the macros' upright Metal4 supply pins

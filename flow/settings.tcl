@@ -195,6 +195,7 @@ set core_ring_offset 4.5
 set rail_width 0.44
 set phy_pin_width 10.0
 set strap_width 30.0
+set rail_via_columns 12
 set strap_pitch 160.0
 set phy_strap_step 80.0
 set phy_vdd_pin_x 35.0
