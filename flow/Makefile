@@ -134,14 +134,14 @@ $(PHY_GDS): $(PHY_LEF) $(PROJECT_DIR)/scripts/gen_phy_abstract.py
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/gen_phy_abstract.py --lef $(PHY_LEF) --out $@
 
 $(RESULT_DIR)/6_final.gds.inputs: $(RESULT_DIR)/6_final.odb $(PHY_GDS) FORCE
-	$(call stamp,$(FLOW_DIR)/settings.tcl $(FLOW_DIR)/gds.tcl $(FLOW_DIR)/gds.py $(RESULT_DIR)/6_final.def $(PHY_GDS))
+	$(call stamp,$(FLOW_DIR)/settings.tcl $(FLOW_DIR)/gds.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/fill.py $(RESULT_DIR)/6_final.def $(PHY_GDS))
 
 $(RESULT_DIR)/6_final.gds: $(RESULT_DIR)/6_final.gds.inputs
 	taskset -c $(CPUS) tclsh $(FLOW_DIR)/gds.tcl > $(RESULT_DIR)/6_final_gds.log 2>&1
 
 # GDS of the ECO's database
 $(RESULT_DIR)/7_eco.gds.inputs: $(RESULT_DIR)/7_eco.odb $(PHY_GDS) FORCE
-	$(call stamp,$(FLOW_DIR)/settings.tcl $(FLOW_DIR)/gds.tcl $(FLOW_DIR)/gds.py $(RESULT_DIR)/7_eco.def $(PHY_GDS))
+	$(call stamp,$(FLOW_DIR)/settings.tcl $(FLOW_DIR)/gds.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/fill.py $(RESULT_DIR)/7_eco.def $(PHY_GDS))
 
 $(RESULT_DIR)/7_eco.gds: $(RESULT_DIR)/7_eco.gds.inputs
 	GDS_STEM=7_eco taskset -c $(CPUS) tclsh $(FLOW_DIR)/gds.tcl > $(RESULT_DIR)/7_eco_gds.log 2>&1

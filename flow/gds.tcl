@@ -25,6 +25,15 @@ exec klayout -n sg13g2 -zz -r $kit_klayout_dir/tech/scripts/sealring.py \
   -rd width=$die_height -rd height=$die_width \
   -rd input=$result_dir/${stem}_merged.gds -rd output=$result_dir/${stem}_sealed.gds \
   >@ stdout 2>@ stderr
+
+# Fill
+# The kit's script fills TopMetal1 and TopMetal2 only. Its Activ and GatPoly
+# step does not end on a die this size, and its metal squares left Metal1 to
+# Metal5 under 25% in 800 um windows over the logic, so fill.py fills those
+# layers in tiles. The PHY's keep-out gets no front-end fill.
 exec klayout -n sg13g2 -zz -r $kit_klayout_dir/tech/scripts/filler.py \
-  -rd output_file=$result_dir/$stem.gds {*}$fill_options $result_dir/${stem}_sealed.gds \
+  -rd output_file=$result_dir/${stem}_top_fill.gds -rd no_activ -rd no_metal $result_dir/${stem}_sealed.gds \
+  >@ stdout 2>@ stderr
+exec $::env(PYTHON_EXE) $flow_dir/fill.py $result_dir/${stem}_top_fill.gds $result_dir/$stem.gds \
+  --top $design --phy-cell serdes_phy --phy-keepout $phy_keepout \
   >@ stdout 2>@ stderr
