@@ -18,6 +18,9 @@ FILLER = 22
 NOFILL = 23
 TEXT = 25
 
+# Manufacturing grid
+GRID = 0.005
+
 # Layers of a cell that carries only wiring. Any other layer makes the cell a
 # device cell, whose outline keeps out the front-end fill.
 WIRING = {8, 10, 30, 50, 67, 126, 134, 19, 29, 49, 66, 125, 133, 63, 189}
@@ -96,11 +99,19 @@ class Sites:
         untouched = db.Region()
         scratch.fill_region(free, self.cell.cell_index(), self.footprint, None, left, db.Vector(), untouched, db.Box())
         scratch.flatten(False)
+
+        # A polygon's own origin can lie off the manufacturing grid, so each
+        # box is cut back to the grid on every side. It only shrinks, so no
+        # spacing is lost, and the smallest box keeps 1.05 um.
+        grid = int(round(GRID / layout.dbu))
         count = 0
         for index in layout.layer_indexes():
-            if not scratch.shapes(index).is_empty():
-                count += scratch.shapes(index).size()
-                top.shapes(index).insert(scratch.shapes(index))
+            target = top.shapes(index)
+            for shape in scratch.shapes(index).each():
+                box = shape.box
+                target.insert(db.Box(-(-box.left // grid) * grid, -(-box.bottom // grid) * grid,
+                                     box.right // grid * grid, box.top // grid * grid))
+                count += 1
         layout.delete_cell(scratch.cell_index())
         return count, left + untouched
 
