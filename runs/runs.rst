@@ -218,3 +218,30 @@ six-thread runs of the same inputs.
      - none at global route
      - router 0 markers, 0 opens; drc not run
      - not measured
+   * - signoff_pass3 (make signoff from a clean clone, six threads)
+     - 3b686b9, same flow results as pass3_vc9
+     - whole sign-off and own checks
+     - -2.60 (clk_core, func, slow, sign-off)
+     - sign-off: 34 endpoints miss
+     - -0.084 (func, fast); -1.04 in shift mode
+     - none at global route
+     - density rules only (main deck, wells and extra rules clean)
+     - 1,000,348
+   * - clocks_pass4 (four threads)
+     - flow of a0d679b on the RTL of 865418c
+     - ECO and GDS; six sign-off checks
+     - -0.41 (clk_core, func, slow, sign-off)
+     - not recorded
+     - -0.59 in shift mode (hin pad registers)
+     - none at global route
+     - not run
+     - not measured
+   * - logic_pass3 (six threads on one CPU)
+     - synthesis of bafdcd6
+     - global route
+     - -0.06 (clk_core at global route, estimate)
+     - not recorded
+     - not judged
+     - 461 at placement, none at global route
+     - not run
+     - 2,658,956 with macros
