@@ -63,7 +63,7 @@ synthesis.
    * - ``gds``
      - gds.tcl, gds.py
      - 6_final.gds
-     - DEF streamed with the cells' GDS, the kit's seal ring and metal fill
+     - DEF streamed with the cells' GDS, the kit's seal ring and top-metal fill, the project's own fill
    * - ``eco``
      - eco.tcl, gds.tcl, gds.py
      - 7_eco.odb, .def, .v, .gds and reports
@@ -424,9 +424,11 @@ the PHY's abstract from scripts/gen_phy_abstract.py. The abstract carries the
 kit's no-fill layers over the whole block, so the fill stays out of it. The
 kit's sealring.py then adds the seal ring to the top cell (it takes the die's
 height as its width, since it hands width to the PCell's Y axis), and the
-kit's filler.py adds Metal1 to TopMetal2 fill. Activ and GatPoly fill is left
-out, because on a die of this size that step of the kit's script does not end
-in useful time.
+kit's filler.py adds TopMetal1 and TopMetal2 fill. fill.py then fills Activ,
+GatPoly and Metal1 to Metal5 as plain boxes in the top cell, tile by tile,
+outside every cell that draws a device layer, the PHY's keep-out and the
+no-fill areas, because the kit's script does not end its Activ step on a die of
+this size in useful time (runs/fill_keepout.rst).
 
 Checks
 ------

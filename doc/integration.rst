@@ -114,6 +114,9 @@ timing and layout must be checked again.
      - no cell within 30 um of the outline, and no wire or strap over it
    * - digital supply
      - 25 mW on VDD, drawn at its VDD and VSS pins
+   * - layout density
+     - at least 21% Activ over its own area, since the 800 um density windows
+       that hold the PHY reach 25% only with it (its abstract draws none)
    * - IR drop
      - our grid may drop 1.5% at its VDD and VSS pins; the PHY's own grid
        keeps the other 1.5% of the 3% budget

@@ -365,9 +365,10 @@ set eco_extraction_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p3
 set eco_load_buffer sg13g2_buf_4
 
 # GDS
-# The SRAM's layout holds a few empty placeholder cells. The seal ring and
-# the kit's metal fill are added to the top cell. Activ and GatPoly fill is
-# left out, because on a die this size the kit's script does not finish.
+# The SRAM's layout holds a few empty placeholder cells. The seal ring and the
+# kit's TopMetal1 and TopMetal2 fill are added to the top cell, then fill.py
+# fills Activ, GatPoly and Metal1 to Metal5 in tiles, because the kit's script
+# does not finish its Activ step on a die this size.
 set cell_gds [list \
   $platform_dir/gds/sg13g2_stdcell.gds \
   $platform_dir/gds/sg13g2_io.gds \
@@ -377,5 +378,4 @@ set cell_gds [list \
 set gds_layer_map $platform_dir/sg13g2.map
 set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 set kit_klayout_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-set fill_options {-rd no_activ}
 
