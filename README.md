@@ -19,10 +19,10 @@ with its keep-out.
 ## State
 
 The design has been through three passes to GDS, the last on the frozen RTL and
-outline, and it is **not
-signed off**. Figures below come from commit 384eb02 (design, bench and flow to
-placement, as CI runs them) unless the table names another run; later commits
-change only records and lists.
+outline, and one whole sign-off run of that pass by `make signoff` from a clean
+checkout. It is **not signed off**. Placement figures below come from commit
+eb45bae as CI runs it, and the others from the run that the table names; later
+commits change only documents, records and comments.
 
 **RTL freeze** is declared at commit 865418c, which sets `VC_COUNT` to 9.
 From there on an RTL change needs a reason from a report, a review or a
@@ -41,12 +41,14 @@ row, and 2132 um high (doc/spec.rst, Floorplan).
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `signoff run --only coverage` |
 | synthesized cells | about 31,000 planned, 62,000 ceiling | 30,962 at nine VCs (8: 28,247, 10: 32,323, 11: 34,065) | `make -C flow synth` |
-| clk_core WNS at placement, slow corner | -0.42 ns or better (trial bar) | +0.04 ns | `make -C flow place` |
+| clk_core WNS at placement, slow corner | -0.42 ns or better (trial bar) | +0.08 ns | `make -C flow place` |
 | PHY `ready` crossing bound | 8.333 ns | met by 0.15 ns at placement | `make -C flow place` |
-| global-route overflow | none | 13 estimated at placement; none at global route | `make -C flow place`, `pass3_vc9` |
-| utilization (cells, SRAMs and PHY over the core) | 52% | 49.1% at placement, 51.88% with the routed area estimate | `make -C flow check`, `outline_vc9` |
+| global-route overflow | none | 62 estimated at placement; none at global route | `make -C flow place`, `pass3_vc9` |
+| utilization (cells, SRAMs and PHY over the core) | 52% | 49.0% at placement, 51.88% with the routed area estimate | `make -C flow check`, `outline_vc9` |
 | scan chains | eight | eight of 1022 flops | `make -C flow check` |
 | clk_core at global route, nine VCs | setup and hold met | -0.09 ns setup, -0.38 ns hold (estimates) | `outline_vc9` |
+| DRC, whole run of the third pass | clean | density rules alone fail (main deck, wells, extra rules clean) | `signoff_pass3` |
+| static IR drop, third pass (own check, default activity) | at most 3% per rail, 1.5% at the PHY | VDD 4.68%, VSS 3.26%; PHY pins 2.41% and 1.71% | `signoff_pass3` |
 | routed timing, third pass (frozen RTL and outline) | setup and hold met | setup -2.60 ns (hin FIFO read mux), hold -0.084 ns (extracted, func); shift-mode hold -1.04 ns | `pass3_vc9` |
 | clock port skew, third pass | at most 0.5 ns, 1.2 ns in test modes | hout_refclk 0.70 ns, hin_clk met, test modes 1.32 ns | `pass3_vc9` |
 | utilization of the routed third pass | 52% | 51.77% (1,000,348 um2 of cells) | `pass3_vc9` |
@@ -54,48 +56,44 @@ row, and 2132 um high (doc/spec.rst, Floorplan).
 | LVS and shorts, second pass | clean | clean (the first pass's VDD to VDDA short is fixed) | `signoff_pass2` |
 | clock port skew, second pass | at most 0.5 ns, 1.2 ns in test modes | hin_clk 1.32 ns (0.60 after the second ECO), test modes 3.64 ns | `signoff_pass2` |
 
-Closed: the specification, interface and design review documents, the Murphi
-models (`make model`) and every counterexample as a directed bench case, the
-Python reference model, every RTL unit at full size, `VC_COUNT` at the setting
-nearest 31,000 cells, the PHY views, the SDCs of the three modes, the flow from
-synthesis through placement, clock trees, global and detailed routing, fill,
-seal ring and GDS, `signoff --early` on the placed database, and the project's
-own checks (scripts/checks.mk: scan shift, four-state reset, utilization,
-keep-outs, IR at the PHY, floorplan, interface timing), each seen to fail once
-on a bad input (runs/own_checks.rst). Every bench run passes, coverage and
+Closed: the specification, interface, design review, flow and integration
+documents, the Murphi models (`make model`) and every counterexample as a
+directed bench case, the Python reference model, every RTL unit at full size,
+`VC_COUNT` at the setting nearest 31,000 cells, the PHY views, the SDCs of the
+three modes, the flow from synthesis through placement, clock trees, global and
+detailed routing, an ECO stage on sign-off's own extraction, fill, seal ring,
+GDS and hand-off views, `signoff --early` on the placed database, the
+project's own checks (scripts/checks.mk: scan shift, four-state reset,
+utilization, keep-outs, IR at the PHY, floorplan, interface timing), each seen
+to fail once on a bad input (runs/own_checks.rst, and runs/signoff_pass3.rst
+for the IR check), and `make signoff`, which rebuilt the third pass to the bit
+from a clean checkout and ran the whole sign-off, DRC included, and every own
+check on it (runs/signoff_pass3.rst). Every bench run passes, coverage and
 mutants meet their bars and run in CI, and RTL freeze and the outline are
 declared.
 
 Open, each listed in signoff/pending with its figure:
-- Placement on the frozen outline estimates 13 overflows (none remain at
-  global route).
-- The third pass (runs/pass3_vc9.rst) took the frozen RTL at nine VCs through
-  the flow on the frozen outline to the ECO stage's GDS, with no global-route
-  overflow and no router markers. Sign-off, with drc left out, passes LVS,
-  size, structure, antennas, placement, parasitics, equivalence, grid,
-  macros and the constraint checks, and misses setup by 2.60 ns on the hin FIFO's
-  read pointer tree, where the flow's own estimate read +1.26 ns, so the ECO
-  must read sign-off's extraction next. It also misses hout_refclk port skew,
-  test-mode skew, hold and removal, slew and load limits, one synchronizer
-  stage before a lockup latch, and the `rtl` check (not traced). DRC and
-  gatesim were not run on it. Of the own checks, scan shift, four-state reset,
-  utilization (51.77%) and interface timing pass; the keep-out and floorplan
-  checks fail on one wire that overhangs a PHY pin by 0.02 um, and the IR check
-  could not run.
-- The second pass to GDS (runs/pass2_vc8.rst, RTL of commit fdc002f at eight
-  VCs, on the earlier 2000 um die) and its whole sign-off run
-  (runs/signoff_pass2.rst) fixed the first pass's short, and LVS, antennas,
-  grid, macros and parasitics pass. Open: setup and hold, host clock port
-  skew, the test modes' skew, hold and removal, slew on `test_mode` and
-  lockup latch loads, unlisted FIFO crossings, the `rtl` check's register
-  differences, fill density, and a DRC part that had not finished. Two
-  findings are the tool's (rows starting 'tool:'): the bond pad ports counted as
-  signal nets above Metal5, and a self-assignment in the netlist the tool
-  flattens for gatesim, power and IR, so those three did not run.
-- No whole sign-off run has yet finished its DRC part (the second pass's run was
-  stopped after 85 minutes in one part), and `make signoff` has not been run end
-  to end from a clean checkout; the passes were run stage by stage with
-  `make -C flow eco` and `signoff run`.
+- The whole sign-off run of the third pass (runs/signoff_pass3.rst) passes 19
+  checks, LVS and the main and extra DRC rules among them, and fails setup
+  (-2.60 ns on the hin FIFO read pointer tree), hold, test-mode skew, hold and
+  removal, hout_refclk port skew, slew and capacitance, one synchronizer stage
+  before a lockup latch, the `rtl` check, fill density and the record check.
+  Of the own checks, keep-out and the floorplan check fail on a 0.02 um
+  overhang at a PHY pin and the IR check reads 4.68% on VDD. Each has a cause
+  and a fix in a record of its own, made on that database or a pass beside it:
+  the ECO on sign-off's extraction (runs/eco_pass3.rst: setup -0.63 ns, hold,
+  removal and hout_refclk skew met), the clock trees and scan stitching
+  (runs/clocks_pass4.rst: crossings pass, test-mode port skew 1.23 ns against
+  1.2), the flop names in synthesis (runs/logic_pass3.rst: `rtl` passes), the
+  project's own fill and whole-track PHY pins (runs/fill_keepout.rst: density
+  passes but for five Activ windows over the PHY's abstract, the overhang is
+  gone), and a power grid of 30 um straps (doc/spec.rst, Power: 3.1% on the
+  same database). No routed pass carries all of them together yet.
+- Two findings are the tool's (rows starting 'tool:'): the bond pad ports
+  counted as signal nets above Metal5, and the flattened model of the analog
+  supply pads, which stops power, ir and gatesim of the final netlist. The IR
+  check at the PHY runs its own analysis in their place.
+- Placement estimates 62 overflows (none remain at global route).
 - Design review item F6: under one-word draining on every VC, the FCT scan could
   hold a changed count back beyond its bound. Found by reasoning, not by a run.
 - Mutant survivors that no pin shows (tb/README.rst): the link reset write
@@ -118,7 +116,7 @@ in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make -C flow synth floorplan scan pdn place cts grt route final gds` | one flow stage each, into build/flow |
 | `make -C flow check` | the floorplan and scan check on the placed database |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of the ECO database, doc/integration.rst |
 | `make signoff` | from a clean build: the flow to GDS and the views, the whole sign-off, then the own checks |
 | `make own-checks` | the project's own checks on build/flow and build/signoff |
 | `signoff run signoff/spfi_chip.toml` | the whole sign-off |
@@ -135,5 +133,5 @@ in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`.
 | model/ | Murphi models and the Python reference model |
 | tests/ | reference-model tests and the generated cases the bench reads |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
-| doc/ | specification, interface, design review and flow notes |
+| doc/ | specification, interface, design review, flow and integration notes |
 | runs/ | the table of runs and a record of each |
