@@ -73,6 +73,12 @@ mutants meet their bars and run in CI, and RTL freeze and the outline are
 declared.
 
 Open, each listed in signoff/pending with its figure:
+- The fourth pass (runs/pass4.rst, flow of eb45bae) carries every fix below,
+  and its whole sign-off run passes 23 checks, electrical, clocks, crossings,
+  rtl and LVS among them. It misses hold by 0.027 ns on one scan input, the
+  hout_clk output by 0.52 ns in the test modes, and DRC at the power grid's
+  rail stacks (TopVia1 and Metal5 markers) and in five Activ windows over the
+  PHY. Its own checks were not run.
 - The whole sign-off run of the third pass (runs/signoff_pass3.rst) passes 19
   checks, LVS and the main and extra DRC rules among them, and fails setup
   (-2.60 ns on the hin FIFO read pointer tree), hold, test-mode skew, hold and
