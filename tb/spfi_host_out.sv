@@ -32,8 +32,13 @@ module spfi_host_out (
 
   initial ready = 1'b1;
 
-  // Stalls at random times, unrelated to any clock
+  // Stalls at random times, unrelated to any clock. The loop sleeps while no stall is asked
+  // for and while a hold lasts, because each of its wakes is a time step of the whole chip.
   initial forever begin
+    if (ready && !hold && stall_per_100 == 0)
+      wait (hold || stall_per_100 > 0);
+    if (!ready && hold)
+      wait (!hold);
     #(7.0 + $urandom_range(300) / 10.0);
     if (hold) begin
       ready = 1'b0;

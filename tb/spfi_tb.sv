@@ -53,7 +53,6 @@ module spfi_tb;
   wire  [3:0]  phy_rxn;
   wire         phy_refclk_p;
   wire         phy_refclk_n;
-  logic [39:0] far_symbols;
 
   spfi_chip dut (
     .clk_core     (clk_core),
@@ -85,11 +84,8 @@ module spfi_tb;
   spfi_far_end #(.SEND_DIRECTION(DOWNSTREAM)) far (
     .clock      (symbol_clock),
     .rx_symbols (symbols_from_chip),
-    .tx_symbols (far_symbols)
+    .tx_symbols (symbols_to_chip)
   );
-
-  always @(far_symbols)
-    symbols_to_chip = far_symbols;
 
   spfi_host_in host_in (
     .clock (hin_clk),
@@ -116,20 +112,32 @@ module spfi_tb;
     host_out.armed = 1'b1;
   end
 
-  // Clocks, with host clocks at their own phases
+  // Clocks. The edges of clk_core are counted for wait_core_edge.
+  longint  core_edges = 0;
+  realtime core_edge_ns = 0.0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    forever #(core_period_ns / 2) clk_core = ~clk_core;
+    forever begin
+      #(core_period_ns / 2);
+      clk_core = ~clk_core;
+      core_edges++;
+      core_edge_ns = $realtime;
+    end
   end
 
-  initial begin
-    #3.1;
-    forever #5.0 hin_clk = ~hin_clk;
-  end
+  // Every separate time step costs a whole evaluation of the chip, so the host clocks share
+  // their edges, and at this phase every eighth edge meets one of the PHY clock. No logic of
+  // the chip joins hin_clk, hout_refclk and phy_clk to each other.
+  localparam realtime HOST_PHASE_NS = 3.0;
 
   initial begin
-    #1.7;
-    forever #5.0 hout_refclk = ~hout_refclk;
+    #(HOST_PHASE_NS);
+    forever begin
+      hin_clk = ~hin_clk;
+      hout_refclk = ~hout_refclk;
+      #5.0;
+    end
   end
 
   // Ports must be quiet while rst_n holds the chip in reset
@@ -157,12 +165,31 @@ module spfi_tb;
     if (!rst_n && $realtime - reset_since > 30.0 && hout_valid === 1'b1)
       bench_error("hout_valid is high while rst_n is low");
 
+  // Delay to the first host clock edge at or after now + ns
+  function automatic realtime host_edge_delay(input realtime ns);
+    longint now_ps = longint'($realtime * 1000.0);
+    longint target_ps = longint'(($realtime + ns) * 1000.0);
+    longint late_ps = ((target_ps - longint'(HOST_PHASE_NS * 1000.0)) % 5000 + 5000) % 5000;
+    if (late_ps > 0)
+      target_ps += 5000 - late_ps;
+    return real'(target_ps - now_ps) / 1000.0;
+  endfunction
+
+  // Polls end on host clock edges, where the chip is evaluated anyway
+  task automatic pause(input realtime ns);
+    #(host_edge_delay(ns));
+  endtask
+
   // SPI master, mode 0 at 10 MHz
 
   task automatic spi_transfer(input logic [7:0] command, input logic [7:0] address,
                               input logic [31:0] write_data, output logic [31:0] read_data);
     logic [15:0] head = {command, address};
     spi_cs_n = 1'b0;
+
+    // The clock starts on a host clock edge, so its edges add no time steps
+    if (host_edge_delay(0.0) > 0.0)
+      #(host_edge_delay(0.0));
     for (int i = 15; i >= 0; i--) begin
       spi_mosi = head[i];
       #50 spi_sclk = 1'b1;
@@ -203,6 +230,41 @@ module spfi_tb;
                             what, address, actual, value, mask));
   endtask
 
+  // Clock edges by delay
+
+  // Any event control on clk_core or symbol_clock in this process makes Verilator evaluate the
+  // chip's gated clocks again at every edge of that clock, all through the run. These tasks wait by
+  // delay to the edge's time step instead and resume ahead of the logic that the edge triggers. The
+  // PHY model then samples ready after them, so a ready pulse started there is seen at that edge.
+  longint  core_edge_passed = 0;
+  realtime symbol_edge_passed = 0.0;
+
+  // Next rising or falling edge of clk_core, whose edge n comes at n half periods
+  task automatic wait_core_edge(input bit rising);
+    longint half_ps = longint'(core_edge_ns * 1000.0) / core_edges;
+    longint number = (core_edges > core_edge_passed ? core_edges : core_edge_passed) + 1;
+    longint delay_ps;
+    if ((number % 2 == 1) != rising)
+      number++;
+    delay_ps = number * half_ps - longint'($realtime * 1000.0);
+    if (delay_ps > 0)
+      #(real'(delay_ps) / 1000.0);
+    core_edge_passed = number;
+  endtask
+
+  // The far end's next link words, one for each rising edge of symbol_clock
+  task automatic wait_words(input int count);
+    realtime edge_time = far.cycle_time[int'((far.cycle + 63) % 64)] + PHY_PERIOD_NS;
+    if (count == 0)
+      return;
+    if (edge_time <= symbol_edge_passed)
+      edge_time = symbol_edge_passed + PHY_PERIOD_NS;
+    edge_time += PHY_PERIOD_NS * (count - 1);
+    if (edge_time > $realtime)
+      #(edge_time - $realtime);
+    symbol_edge_passed = edge_time;
+  endtask
+
   // Common steps
 
   localparam int FAR_REQUEST = 0;
@@ -211,7 +273,7 @@ module spfi_tb;
 
   task automatic wait_far_state(input int state, input string what);
     for (int i = 0; i < 4000 && far.link_state != state; i++)
-      @(posedge symbol_clock);
+      wait_words(1);
     if (far.link_state != state)
       bench_error($sformatf("%s: far end still in state %0d, expected %0d", what, far.link_state, state));
   endtask
@@ -232,9 +294,8 @@ module spfi_tb;
     logic [31:0] status;
     far.link_release = released;
     for (int i = 0; i < 4000 && far.link_release > 0; i++)
-      @(posedge symbol_clock);
-    repeat (64)
-      @(posedge symbol_clock);
+      wait_words(1);
+    wait_words(64);
     spi_read(REG_STATUS, status);
     if (status[2])
       bench_error($sformatf("%s: the chip reports link up after %0d stale words, before its own answer", what,
@@ -260,7 +321,7 @@ module spfi_tb;
         if (status[2:0] == 3'b111)
           return;
       end else begin
-        #250;
+        pause(250.0);
       end
     end
     spi_read(REG_STATUS, status);
@@ -319,7 +380,7 @@ module spfi_tb;
     for (int i = 0; i < limit_us * 10; i++) begin
       if (pending_packets(UPSTREAM) == 0 && pending_packets(DOWNSTREAM) == 0)
         return;
-      #100;
+      pause(100.0);
     end
     bench_error($sformatf("%s: traffic not drained after %0d us, %0d upstream and %0d downstream packets outstanding",
                           what, limit_us, pending_packets(UPSTREAM), pending_packets(DOWNSTREAM)));
@@ -411,7 +472,7 @@ module spfi_tb;
       far.ack_timed[seq] = 1'b0;
       void'(new_packet(DOWNSTREAM, trial % VC_COUNT, 1));
       for (int i = 0; i < 200 && !far.ack_timed[seq]; i++)
-        #50;
+        pause(50.0);
       if (!far.ack_timed[seq]) begin
         bench_error($sformatf("ack latency: no ACK for frame %0d", seq));
       end else begin
@@ -459,7 +520,7 @@ module spfi_tb;
           end
           if (unsent_packets(UPSTREAM) == 0 && unsent_packets(DOWNSTREAM) == 0)
             queue_both(0, VC_COUNT - 1, per_vc(1), 1, 24);
-          #100;
+          pause(100.0);
         end
         far.damage_eof = '{0, 0};
         for (int path = 0; path < 2; path++)
@@ -483,7 +544,7 @@ module spfi_tb;
         far.damage_eof[1] = 1;
       if (unsent_packets(UPSTREAM) == 0)
         queue_packets(UPSTREAM, step % 4, 4, 1, 40);
-      #100;
+      pause(100.0);
     end
     if (far.nack_to_ack_made < 2)
       bench_error($sformatf("link errors: %0d of 2 NACKs turned into an ACK", far.nack_to_ack_made));
@@ -499,7 +560,7 @@ module spfi_tb;
       far.fault_count[0] = 1;
       queue_both(0, VC_COUNT - 1, per_vc(1), 1, 24);
       for (int i = 0; i < 70 && far.fault_count[0] != 0; i++)
-        #100;
+        pause(100.0);
       #2000;
     end
     far.fault_kind = '{-1, -1};
@@ -594,7 +655,7 @@ module spfi_tb;
       far.fault_count = '{1, 30};
       far.retry_timeout = 300;
       for (int i = 0; i < 250 && (far.resends == resends_before || far.fault_count[0] != 0); i++)
-        #100;
+        pause(100.0);
       #6000;
       if (far.resends == resends_before)
         bench_error("link errors: the far end never resent into the full region");
@@ -660,7 +721,7 @@ module spfi_tb;
     far.drain_hold[2] = 1'b1;
     queue_both(2, 2, REGION_WORDS / 2 + 20, 1, 1);
     for (int i = 0; i < 400 && (far.credit_words_total[2] < REGION_WORDS || far.region_used[2] < REGION_WORDS); i++)
-      #100;
+      pause(100.0);
 
     // One FCT refresh interval more, in which no further credit may be granted
     #9000;
@@ -679,9 +740,9 @@ module spfi_tb;
     host_out.hold = 1'b1;
     queue_packets(DOWNSTREAM, 3, REGION_WORDS / 65, 64, 64);
     for (int i = 0; i < 200 && source[DOWNSTREAM][3].size() > 0; i++)
-      #100;
+      pause(100.0);
     for (int i = 0; i < 100 && far.tx_next != far.tx_oldest; i++)
-      #200;
+      pause(200.0);
     held_words = 0;
     foreach (expected[DOWNSTREAM][3][i])
       if (packet_handed[expected[DOWNSTREAM][3][i]])
@@ -738,7 +799,7 @@ module spfi_tb;
     far.drain_hold[3] = 1'b1;
     queue_packets(UPSTREAM, 3, 2 * REGION_WORDS / 65 + 9, 64, 64);
     for (int i = 0; i < 600 && host_in.most_after_fall < 64; i++)
-      #100;
+      pause(100.0);
     #1000;
     if (host_in.most_after_fall != 64)
       bench_error($sformatf("host skid: the host sent %0d halfwords after hin_ready fell, the test needs 64",
@@ -765,7 +826,7 @@ module spfi_tb;
       void'(new_packet(UPSTREAM, vc, left - 1));
       void'(new_packet(UPSTREAM, vc, 1 + vc % 8));
       for (int i = 0; i < 200 && unsent_packets(UPSTREAM) > 0; i++)
-        #100;
+        pause(100.0);
       #1000;
       phy_ready_request = 1'b1;
       wait_drained("full TX region", 40);
@@ -821,7 +882,7 @@ module spfi_tb;
   task automatic close_hout_window();
     int drops_before = host_out.partial_drops;
     for (int i = 0; i < 80 && host_out.in_packet && host_out.partial_drops == drops_before; i++)
-      #100;
+      pause(100.0);
     host_out.reset_window = 1'b0;
   endtask
 
@@ -890,7 +951,7 @@ module spfi_tb;
     far.fault_skip[1] = 0;
     far.fault_count[1] = 1 << 20;
     for (int i = 0; i < 400 && far.chip_frames_ahead < MAX_IN_FLIGHT; i++)
-      #50;
+      pause(50.0);
     if (far.chip_frames_ahead != MAX_IN_FLIGHT)
       bench_error($sformatf("lost frames: the chip has %0d frames in flight before the link reset, expected %0d",
                             far.chip_frames_ahead, MAX_IN_FLIGHT));
@@ -1083,7 +1144,7 @@ module spfi_tb;
           allow_loss(id, LOSS_HOST_IN_RESET);
       end
       for (int i = 0; i < 200 && (unsent_packets(UPSTREAM) > 0 || host_in.current_id != -1); i++)
-        #100;
+        pause(100.0);
       #1000;
       beyond = host_in.halfwords_sent - sent_before - 129 * fitting - 128;
       spi_read(REG_HOST_DROPS, value);
@@ -1153,21 +1214,23 @@ module spfi_tb;
     #100;
 
     // Bits go out at falling edges and are taken at rising edges, as in mode 0
-    @(negedge clk_core);
+    wait_core_edge(1'b0);
     rst_n = 1'b1;
     for (int i = 23; i >= 0; i--) begin
       spi_mosi = head[i];
-      @(negedge clk_core);
+      wait_core_edge(1'b0);
     end
     spi_mosi = 1'b0;
-    for (int i = 31; i >= 0; i--)
-      @(posedge clk_core) value[i] = spi_miso;
+    for (int i = 31; i >= 0; i--) begin
+      wait_core_edge(1'b1);
+      value[i] = spi_miso;
+    end
     if (value !== expected_value)
       bench_error($sformatf("capture mode: register %02h read on clk_core gives %08h, expected %08h", address,
                             value, expected_value));
 
     // Back to the functional mode through rst_n
-    @(negedge clk_core);
+    wait_core_edge(1'b0);
     rst_n = 1'b0;
     #50;
     test_mode = 1'b0;
@@ -1189,7 +1252,7 @@ module spfi_tb;
   // The TX buffers fill from the hin FIFO while the registers are written with the lanes down
   task automatic wait_handed(input string what);
     for (int i = 0; i < 200 && unsent_packets(UPSTREAM) > 0; i++)
-      #100;
+      pause(100.0);
     if (unsent_packets(UPSTREAM) > 0)
       bench_error($sformatf("%s: %0d packets still not sent by the host", what, unsent_packets(UPSTREAM)));
     #1000;
@@ -1312,7 +1375,7 @@ module spfi_tb;
       set_vc_config(top_vc, 32'd15);
       set_vc_config(3, 32'd0);
       for (int i = 0; i < 200 && source[UPSTREAM][3].size() > 0; i++)
-        #100;
+        pause(100.0);
       #1000;
       log_start = far.received_vc_log.size();
       phy_ready_request = 1'b1;
@@ -1383,7 +1446,7 @@ module spfi_tb;
       realtime target;
       int words = far.words_sent[WORD_EOF];
       for (int i = 0; i < 2000 && far.words_sent[WORD_EOF] == words; i++)
-        @(posedge symbol_clock);
+        wait_words(1);
       target = far.last_eof_drive_time + step * core_period_ns * 1.03;
       if (target > $realtime)
         #(target - $realtime);
@@ -1400,7 +1463,7 @@ module spfi_tb;
       allow_loss_of_handed(UPSTREAM, LOSS_LINK_RESTART);
       far.restart_request = 1'b1;
       for (int i = 0; i < 4000 && far.link_state != 2; i++)
-        @(posedge symbol_clock);
+        wait_words(1);
       target = far.last_restart_drive_time + step * PHY_PERIOD_NS;
       if (target > $realtime)
         #(target - $realtime);
@@ -1417,7 +1480,7 @@ module spfi_tb;
     far.realign_request = 1'b1;
     #200;
     for (int i = 0; i < 100 && !far.aligned; i++)
-      #100;
+      pause(100.0);
     wait_drained("lane restarts", 150);
 
     // Message model case 5. The far end's lanes restart just after it sent SOF n, so the chip holds that
@@ -1431,7 +1494,7 @@ module spfi_tb;
       far.restart_after_sof = 1'b1;
       queue_packets(DOWNSTREAM, VC_COUNT / 2, 6, 1, 1);
       for (int i = 0; i < 100 && far.restarts_after_sof == 0; i++)
-        #100;
+        pause(100.0);
       wait_drained("resent frame after a held SOF", 60);
       spi_read(REG_CRC_ERRORS, crc_after);
       if (far.restarts_after_sof != 1 || far.fault_count[0] != 0)
@@ -1489,8 +1552,7 @@ module spfi_tb;
       spi_write(REG_CONTROL, CONTROL_LINK);
       begin
         wait_far_state(FAR_ANSWER, "stale answer");
-        repeat (3)
-          @(posedge symbol_clock);
+        wait_words(3);
         far.link_hold = 1'b1;
       end
     join
@@ -1512,8 +1574,7 @@ module spfi_tb;
     count = 8'(restarts[7:0] + 1);
     far.restart_request = 1'b1;
     wait_far_state(FAR_REQUEST, "stale request");
-    repeat (3)
-      @(posedge symbol_clock);
+    wait_words(3);
     far.link_hold = 1'b1;
     wait_far_state(FAR_RUN, "stale request, far end answered");
     spi_write(REG_CONTROL, CONTROL_LINK);
@@ -1530,8 +1591,7 @@ module spfi_tb;
       queue_packets(DOWNSTREAM, step, 2, 1, 16);
       reset_pulse(150.0);
       wait_far_state(FAR_ANSWER, "rst_n in a restart");
-      repeat (6 * step)
-        @(posedge symbol_clock);
+      wait_words(6 * step);
       reset_pulse(120.0);
       wait_link_up("rst_n in a restart");
       spi_expect(REG_RESTARTS, 32'hFF, 32'h1, "rst_n in a restart, own restart count");
