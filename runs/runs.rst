@@ -263,3 +263,12 @@ six-thread runs of the same inputs.
      - none at global route
      - AFil.g2 5 windows, TV2.b 6, Pad.fR (recommended) 1,121
      - 2,655,027 with macros (final stage)
+   * - pass6 (twelve threads throughout; whole sign-off ``-j 12``)
+     - flow and sign-off of b4612f9 on the RTL of 865418c
+     - whole sign-off run (two extra DRC runs unfinished when recorded) and own checks
+     - met in every mode and corner (sign-off)
+     - not recorded
+     - met in every mode and corner (sign-off)
+     - none at global route
+     - AFil.g2 5 windows, Pad.fR (recommended) 1,121
+     - 2,655,006 with macros (final stage)

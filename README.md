@@ -9,8 +9,8 @@ PHY in the north-east corner. The chip is one flat level, `spfi_chip`.
 
 ![Placement at nine VCs](doc/images/placed_outline_vc9.png)
 
-The fifth pass's routed layout (Metal5 and the top metals over the cells, with
-the ring's stubs to every pad) is in doc/images/routed_pass5.png. The picture
+The sixth pass's routed layout (Metal5 and the top metals over the cells, with
+the ring's stubs to every pad) is in doc/images/routed_pass6.png. The picture
 above is CI's placement of commit
 a1bbf6c at nine VCs on the frozen
 4360 x 2132 um outline (run `outline_vc9`): the host band along the south
@@ -19,14 +19,12 @@ with its keep-out.
 
 ## State
 
-The design has been through five passes to GDS, the last three on the frozen
+The design has been through six passes to GDS, the last four on the frozen
 RTL and outline, each with a whole sign-off run. It is **not signed off**.
-The fifth pass (runs/pass5.rst) ran the flow of commit f3f1769 and its whole
-sign-off run from commit 16f873c. Its figures below come from that run, and
-placement figures from commit 5bc69e9 as CI runs it. Later commits change
-the sign-off configuration's crossing names (aed1465), the VSS pad stubs'
-clearance from the ring (7a6620c, not yet through a pass), records and
-documents.
+The sixth pass (runs/pass6.rst) ran the flow of commit b4612f9 and its whole
+sign-off run from the same commit. Its figures below come from that run, and
+the bench's and placement's from commit 4312f11 as CI runs it. Later commits
+change records and documents.
 
 **RTL freeze** is declared at commit 865418c, which sets `VC_COUNT` to 9.
 From there on an RTL change needs a reason from a report, a review or a
@@ -39,22 +37,22 @@ row, and 2132 um high (doc/spec.rst, Floorplan).
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| sustained payload | at most 256 core cycles per 100 words | 249 | bench `workload`, `pass5` |
-| ACK latency | at most 30 core cycles | 17 | bench `ack_latency`, `pass5` |
-| bench runs | every run passes, 40 s together | 12 of 12 pass; 47.7 s together with three jobs, 55 s in the whole run | `signoff run --only design,bench` on 16f873c, `pass5` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | `pass5` |
-| coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `pass5` |
+| sustained payload | at most 256 core cycles per 100 words | 243 | bench `workload`, CI's run of 4312f11 (249 with the earlier bench in `pass6`) |
+| ACK latency | at most 30 core cycles | 17 | bench `ack_latency`, CI's run of 4312f11 and `pass6` |
+| bench runs | every run passes, 40 s together | 12 of 12 pass; 34.9 s together with three jobs (60 s with the earlier bench in `pass6`) | `signoff run --only design,bench` on 4312f11's bench (tb/README.rst, Run time) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | `pass6`, CI's run of 4312f11 |
+| coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `pass6`, CI's run of 4312f11 |
 | synthesized cells | about 31,000 planned, 62,000 ceiling | 30,962 at nine VCs (8: 28,247, 10: 32,323, 11: 34,065) | `make -C flow synth` |
-| global-route overflow | none | 62 estimated at placement; none at global route | CI on 5bc69e9, `pass5` |
-| routed timing, every mode and corner | setup and hold met | met (slack 63 of 63, sign-off's extraction) | `pass5` |
-| clock port skew | at most 0.5 ns, 1.2 ns in test modes | met (clocks 21 of 21) | `pass5` |
-| slew, capacitance, fanout | the kit's and the specification's limits | met (electrical 28 of 28) | `pass5` |
-| utilization (cells, SRAMs and PHY over the core) | 52% | check not run yet; 52% in the final stage's area report | `pass5` |
-| scan chains | eight | eight of 1022 flops, shift simulated through every chain | `pass5` |
-| static IR drop (own check, default activity) | at most 3% per rail, 1.5% at the PHY | VDD 1.80%, VSS 2.63%; PHY pins 0.66% and 0.62% | `pass5` |
-| interface timing, PHY and host paths | met at slow and fast | 231 paths met at both | `pass5` |
-| DRC | clean | AFil.g2 in 5 windows over the PHY's abstract; main deck TV2.b 6 (fixed in 7a6620c, not yet rerun) and recommended pad exit lengths (Pad.fR) at the bond pads; two extra-rule runs unfinished when recorded | `pass5` |
-| LVS | clean | clean (27 of 27) | `pass5` |
+| global-route overflow | none | 62 estimated at placement; none at global route | CI's run of 4312f11, `pass6` |
+| routed timing, every mode and corner | setup and hold met | met (slack 63 of 63, sign-off's extraction) | `pass6` |
+| clock port skew | at most 0.5 ns, 1.2 ns in test modes | met (clocks 21 of 21) | `pass6` |
+| slew, capacitance, fanout | the kit's and the specification's limits | met (electrical 28 of 28) | `pass6` |
+| utilization (cells, SRAMs and PHY over the core) | 52% | 51.72% | `pass6` (own check, with sign-off's placement figure) |
+| scan chains | eight | eight of 1022 flops, shift simulated through every chain | `pass6` |
+| static IR drop (own check, default activity) | at most 3% per rail, 1.5% at the PHY | VDD 1.80%, VSS 2.60%; PHY pins 0.66% and 0.62% | `pass6` |
+| interface timing, PHY and host paths | met at slow and fast | 231 paths met at both | `pass6` |
+| DRC | clean | AFil.g2 in 5 windows over the PHY's abstract; main deck only the recommended pad exit lengths (Pad.fR) at the bond pads; two extra-rule runs unfinished when recorded | `pass6` |
+| LVS | clean | clean (27 of 27) | `pass6` |
 
 Closed: the specification, interface, design review, flow and integration
 documents, the Murphi models (`make model`) and every counterexample as a
@@ -67,26 +65,24 @@ project's own checks (scripts/checks.mk: scan shift, four-state reset,
 utilization, keep-outs, IR at the PHY, floorplan, interface timing), each seen
 to fail once on a bad input (runs/own_checks.rst), and `make signoff`, which
 rebuilt the third pass from a clean checkout (runs/signoff_pass3.rst). In the
-fifth pass setup, hold, clock skew, slew and capacitance, crossings (with the
-configuration of aed1465), the `rtl` comparison and every own check pass.
-Every bench run passes, coverage and mutants meet their bars and run in CI,
-and RTL freeze and the outline are declared.
+sixth pass setup, hold, clock skew, slew and capacitance, crossings, the `rtl`
+comparison, LVS and every own check pass. Every bench run passes, within 40 s
+together since commit 4312f11, coverage and mutants meet their bars and run in
+CI, and RTL freeze and the outline are declared.
 
 Open, each listed in signoff/pending with its figure:
 - DRC: the project's fill leaves Activ under 25% in five 800 um windows over
   the PHY's abstract, which draws no Activ, so only the PHY's own layout can
-  fill them. The main deck no longer has the fourth pass's TopVia1 and Metal5
-  markers, but reads six TopVia2 spacing markers at one new pad stub, whose
-  fix (7a6620c) no pass has judged yet, and the recommended exit lengths at
-  the bond pads (Pad.fR). Two extra-rule runs had not finished when the
-  record was written.
+  fill them. The main deck has none of the earlier passes' TopVia1, Metal5 and
+  TopVia2 markers, and reads only the recommended exit lengths at the bond
+  pads (Pad.fR), where the kit's I/O cell pad pin leaves each pad at full width
+  for 3 um of the 7 um asked for. Two extra-rule runs had not finished when
+  the record was written.
 - Three findings are the tool's (rows starting 'tool:'): the bond pad ports
   counted as signal nets above Metal5 (routing), and the flattened model of
   the analog supply pads, which stops power, ir and the final netlist's
-  gatesim. Each was retried with signoff 1.6d in the fifth pass. The IR check
-  at the PHY runs its own analysis in place of ir.
-- The bench runs take 47.7 s together, over the 40 s asked for, because most
-  of their simulated time is SPI register traffic at 10 MHz.
+  gatesim. Each was retried with signoff 1.6d in the fifth and sixth
+  passes. The IR check at the PHY runs its own analysis in place of ir.
 - Placement estimates 62 overflows (none remain at global route).
 - Design review item F6: under one-word draining on every VC, the FCT scan could
   hold a changed count back beyond its bound. Found by reasoning, not by a run.
