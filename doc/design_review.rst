@@ -229,6 +229,18 @@ Faults found later
        the same VC over until it falls due, which can take up to 512 core cycles.
        This is found by reasoning on ``dll_fct``. No bench run shows it.
      - low
-     - Open. The bench's FCT promptness check would fail on such a run, but no
-       run drains every VC in that pattern.
-     - none yet
+     - Not reached, but the margin is small. No VC was passed over until it fell
+       due. The FCT register is freed once in three link words (5.76 core cycles)
+       even when ACKs and frames stream, while the drain changes a count only once
+       in 8 core cycles, so waiting VCs are served faster than they arise and the
+       scan does not stay in step. A VC was still passed over at six visits in a
+       row. A probe inside ``dll_tx``, used
+       outside the bench, measured up to 64 core cycles from a count change to
+       its FCT leaving the output register in the ``credits`` run, and 68 over
+       630 more batches at other phases, against 72. The specification's
+       argument for the bound counts two link words for each FCT, leaves out the
+       ACK ahead of it, and assumes that no other VC is served twice. The bench
+       cannot resolve the bound at the pins below about 90 core cycles (see the
+       testbench notes). The RTL is frozen, so nothing was changed.
+     - bench ``credits`` (one-word drain: nine batches of 135 one-word packets
+       on every VC, longest FCT wait at the far end 640 ns of 856 ns)

@@ -15,6 +15,7 @@ module spfi_host_out (
   bit      reset_window = 1'b0;
   bit      check_stop = 1'b1;
   bit      armed = 1'b0;
+  bit      log_headers = 1'b0;
 
   // Statistics
   longint halfwords_taken = 0;
@@ -22,6 +23,8 @@ module spfi_host_out (
   int     most_after_fall = 0;
   int     partial_drops = 0;
   bit     low_episode = 1'b0;
+  realtime header_times [$];
+  int      header_vcs [$];
 
   bit          in_packet = 1'b0;
   int          vc = 0;
@@ -70,6 +73,10 @@ module spfi_host_out (
     length = int'(header[5:0]) + 1;
     position = 0;
     candidates.delete();
+    if (log_headers) begin
+      header_times.push_back($realtime);
+      header_vcs.push_back(vc);
+    end
     if (header[11:6] != 0)
       bench_error($sformatf("hout header %04h has reserved bits set", header));
     if (vc < VC_COUNT)

@@ -331,6 +331,7 @@ module spfi_tb;
 
   // Resets the chip alone; the first SPI access starts as rst_n rises
   int lost_frames_before_reset = 0;
+  longint release_edges = 0;
 
   task automatic reset_pulse(input realtime length);
     rst_n = 1'b0;
@@ -342,7 +343,18 @@ module spfi_tb;
     host_out.in_packet = 1'b0;
     #(length);
     rst_n = 1'b1;
+    release_edges = core_edges;
     host_in.enable = 1'b1;
+  endtask
+
+  // Next link word of the far end that starts in a core cycle whose count since rst_n rose equals
+  // phase modulo VC_COUNT
+  task automatic wait_scan_phase(input int phase);
+    for (int i = 0; i < 4 * VC_COUNT; i++) begin
+      wait_words(1);
+      if (((core_edges - release_edges) / 2) % VC_COUNT == phase)
+        return;
+    end
   endtask
 
   task automatic count_lost_frames();
@@ -786,8 +798,56 @@ module spfi_tb;
         bench_error($sformatf("credits: %0d of 12 seven-word packets had their FCT timed",
                               far.fct_waits_timed - timed_before));
     end
+
+    one_word_drain();
     expect_counter(REG_CREDIT_ERRORS, "CREDIT_ERRORS", 1'b0);
     check_restart_losses(1);
+  endtask
+
+  // One-word packets drained back to back on every VC with hout always ready, for the FCT scan.
+  // hout_port takes such a packet every 8 core cycles, so each count changes once in 72 cycles, VC
+  // after VC, while the scan visits each VC every 9 cycles. Upstream frames and the ACKs of the
+  // one-word frames leave an FCT every third link word, so the FCT register is seldom free when the
+  // scan comes by. Each batch starts in another core cycle of the scan's round and drains for 1080
+  // cycles, longer than the 1008 after which drain, scan, due timer and link words repeat.
+  task automatic one_word_drain();
+    int timed_before = far.fct_waits_timed;
+    realtime longest_before = far.longest_fct_wait_ns;
+    int drained = 0;
+    int in_turn = 0;
+    far.longest_fct_wait_ns = 0.0;
+    host_out.log_headers = 1'b1;
+    for (int vc = 0; vc < VC_COUNT; vc++)
+      queue_packets(UPSTREAM, vc, 5, 64, 64);
+    #2000;
+    for (int batch = 0; batch < VC_COUNT; batch++) begin
+      int first = host_out.header_vcs.size();
+      wait_scan_phase(batch);
+      for (int vc = 0; vc < VC_COUNT; vc++)
+        queue_packets(DOWNSTREAM, vc, 15, 1, 1);
+      for (int i = 0; i < 400 && pending_packets(DOWNSTREAM) > 0; i++)
+        pause(50.0);
+
+      // Headers on hout in VC order and 8 core cycles apart show that the batch drained back to back
+      for (int i = first + 1; i < host_out.header_vcs.size(); i++)
+        if (host_out.header_vcs[i] == (host_out.header_vcs[i - 1] + 1) % VC_COUNT
+            && host_out.header_times[i] - host_out.header_times[i - 1] < 9.0 * core_period_ns)
+          in_turn++;
+      drained += host_out.header_vcs.size() - first;
+    end
+    host_out.log_headers = 1'b0;
+    wait_drained("credits, one-word drain", 100);
+    #(far.fct_prompt_limit_ns);
+    $display("one-word drain: %0d packets, %0d in turn, longest wait for a changed FCT count %0.0f ns (limit %0.0f ns)",
+             drained, in_turn, far.longest_fct_wait_ns, far.fct_prompt_limit_ns);
+    if (drained != 15 * VC_COUNT * VC_COUNT || in_turn < 13 * VC_COUNT * VC_COUNT)
+      bench_error($sformatf("one-word drain: %0d packets drained, %0d of them back to back in VC order", drained,
+                            in_turn));
+    if (far.fct_waits_timed - timed_before < drained)
+      bench_error($sformatf("one-word drain: %0d changed counts timed for %0d packets",
+                            far.fct_waits_timed - timed_before, drained));
+    if (longest_before > far.longest_fct_wait_ns)
+      far.longest_fct_wait_ns = longest_before;
   endtask
 
   task automatic test_host_skid();
