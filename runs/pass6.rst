@@ -149,5 +149,7 @@ and the views' extraction. All of them pass.
 
 Not run on this pass: ``make signoff`` from a clean checkout (the flow ran in
 a clone of b4612f9 with ``make -C flow final``, then ``eco views``). The bench in this
-run is b4612f9's. The faster bench of commit 4312f11 ran in its own sign-off
-bench and gatesim runs, not in this pass.
+run is b4612f9's. The faster bench of commit 4312f11, with the one-word drain
+of efcc4fe, ran in runs of its own: ``--only lock,design,bench,coverage,mutants``
+passed, and ``--only design,gatesim`` on this pass's databases passed 12 of 13
+items, the final netlist's build failing on the tool's row as here.

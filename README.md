@@ -22,9 +22,10 @@ with its keep-out.
 The design has been through six passes to GDS, the last four on the frozen
 RTL and outline, each with a whole sign-off run. It is **not signed off**.
 The sixth pass (runs/pass6.rst) ran the flow of commit b4612f9 and its whole
-sign-off run from the same commit. Its figures below come from that run, and
-the bench's and placement's from commit 4312f11 as CI runs it. Later commits
-change records and documents.
+sign-off run from the same commit. Its figures below come from that run, the
+bench's from commit efcc4fe, whose bench is faster and has a one-word drain
+case in `credits`, and placement's from commit 4312f11 as CI runs it. Later
+commits change records and documents.
 
 **RTL freeze** is declared at commit 865418c, which sets `VC_COUNT` to 9.
 From there on an RTL change needs a reason from a report, a review or a
@@ -37,11 +38,11 @@ row, and 2132 um high (doc/spec.rst, Floorplan).
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| sustained payload | at most 256 core cycles per 100 words | 243 | bench `workload`, CI's run of 4312f11 (249 with the earlier bench in `pass6`) |
-| ACK latency | at most 30 core cycles | 17 | bench `ack_latency`, CI's run of 4312f11 and `pass6` |
-| bench runs | every run passes, 40 s together | 12 of 12 pass; 34.9 s together with three jobs (60 s with the earlier bench in `pass6`) | `signoff run --only design,bench` on 4312f11's bench (tb/README.rst, Run time) |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | `pass6`, CI's run of 4312f11 |
-| coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `pass6`, CI's run of 4312f11 |
+| sustained payload | at most 256 core cycles per 100 words | 243 | bench `workload`, `signoff run --only lock,design,bench,coverage,mutants` on efcc4fe (249 with the earlier bench in `pass6`) |
+| ACK latency | at most 30 core cycles | 17 | bench `ack_latency`, the same run on efcc4fe and `pass6` |
+| bench runs | every run passes, 40 s together | 12 of 12 pass; 37.7 s together with three jobs (60 s with the earlier bench in `pass6`) | `signoff run --only design,bench` on efcc4fe's bench (tb/README.rst, Run time) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | `pass6`, the same run on efcc4fe |
+| coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `pass6`, the same run on efcc4fe |
 | synthesized cells | about 31,000 planned, 62,000 ceiling | 30,962 at nine VCs (8: 28,247, 10: 32,323, 11: 34,065) | `make -C flow synth` |
 | global-route overflow | none | 62 estimated at placement; none at global route | CI's run of 4312f11, `pass6` |
 | routed timing, every mode and corner | setup and hold met | met (slack 63 of 63, sign-off's extraction) | `pass6` |
@@ -68,7 +69,8 @@ rebuilt the third pass from a clean checkout (runs/signoff_pass3.rst). In the
 sixth pass setup, hold, clock skew, slew and capacitance, crossings, the `rtl`
 comparison, LVS and every own check pass. Every bench run passes, within 40 s
 together since commit 4312f11, coverage and mutants meet their bars and run in
-CI, and RTL freeze and the outline are declared.
+CI, and RTL freeze and the outline are declared. Design review item F6 has its
+bench case (a one-word drain on every VC in `credits`), which passes.
 
 Open, each listed in signoff/pending with its figure:
 - DRC: the project's fill leaves Activ under 25% in five 800 um windows over
@@ -84,8 +86,10 @@ Open, each listed in signoff/pending with its figure:
   gatesim. Each was retried with signoff 1.6d in the fifth and sixth
   passes. The IR check at the PHY runs its own analysis in place of ir.
 - Placement estimates 62 overflows (none remain at global route).
-- Design review item F6: under one-word draining on every VC, the FCT scan could
-  hold a changed count back beyond its bound. Found by reasoning, not by a run.
+- The FCT bound of 72 core cycles (design review item F6) is measured, not
+  proven. A probe inside `dll_tx`, run outside the bench, saw up to 68 cycles
+  over 639 one-word drain batches, and the pin-level check in the bench passes
+  delays up to about 90 cycles (tb/README.rst, Limits of the testbench).
 - Mutant survivors that no pin shows (tb/README.rst): the link reset write
   while busy, the dll_tx output register's load, and the clock gates'
   test-enable reset term.
