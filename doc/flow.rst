@@ -177,7 +177,9 @@ itself. Each north and south pad gets a 20 um TopMetal2 stub from the VDD
 ring to its VDD band, with a TopVia2 array onto the band (or onto the supply
 pad's own TopMetal2 pin), and a 20 um TopMetal1 stub from a TopVia2 array on
 the VSS ring into its VSS band, in the widest gap between the TopMetal1 straps
-and 3 um clear of them.
+and 3 um clear of them. The VSS ring's own TopMetal1 counts as a strap there,
+because a stub that ran onto the ring at the south-east corner put its TopVia2
+cuts 0.27 um from the ring's corner array (TV2.b in the fifth pass).
 
 VDDA and VSSA run from the core-side pin of each analog supply pad to the PHY's
 outer pins, outside the core ring, as 4 um wires. From a north pad they go down

@@ -838,7 +838,8 @@ The fourth pass still read 3.4% on VDD and 3.6% on VSS, almost evenly over
 the core, because the ring was joined only to the west and east pads and the
 north supply pads fed it through the pad ring. With stubs from the ring to
 every north and south pad the fifth pass read 1.80% on VDD and 2.63% on VSS
-at the worst nodes, and 0.66% and 0.62% at the PHY's pins.
+at the worst nodes, and 0.66% and 0.62% at the PHY's pins. The sixth pass read
+1.80%, 2.60%, 0.66% and 0.62%.
 
 Sizes and margins
 -----------------
