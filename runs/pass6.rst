@@ -78,8 +78,8 @@ antenna diodes in the test modes.
 Sign-off
 --------
 
-The run had not ended when this record was written, because two of the six
-extra-rule DRC runs were still going after 80 minutes. Every other check had
+The run had not ended when this record was written, because one of the six
+extra-rule DRC runs was still going after two hours. Every other check had
 reported. Setup and hold are met in every mode and corner on sign-off's own
 extraction (slack 63 of 63 items), and so are clock port skew (clocks 21 of
 21) and slew, capacitance and fanout (electrical 28 of 28). Crossings pass
@@ -100,11 +100,11 @@ all``, with b4612f9's bench.
      - ``the bench does not build: [...] flat.sv:60198:16: Wire inputs its own
        output, creating circular logic (wire x=x)`` (the flattened analog
        supply pads, the tool's)
-   * - drc (all but two extra-rule runs finished)
+   * - drc (all but one extra-rule run finished)
      - ``AFil.g2``: 5 windows of 800 um around the PHY's abstract, as in the
        fifth pass. Main deck: ``Pad.fR_M2`` 667, ``Pad.fR_M3`` to
        ``Pad.fR_TM1`` 86 each, ``Pad.fR_TM2`` 110 (``Min. recommended ...
-       exit length is 7.0 um``, at the bond pads). Front end, wells and four
+       exit length is 7.0 um``, at the bond pads). Front end, wells and five
        extra-rule runs read no marker
 
 The main deck has no TV2.b marker now, so the stub clearance of 7a6620c
