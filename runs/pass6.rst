@@ -78,9 +78,10 @@ antenna diodes in the test modes.
 Sign-off
 --------
 
-The run had not ended when this record was written, because one of the six
-extra-rule DRC runs was still going after two hours. Every other check had
-reported. Setup and hold are met in every mode and corner on sign-off's own
+The run did not end. One of the six extra-rule DRC runs (the deck's
+``extra0``) was still going after 2 hours 40 minutes, and the run was stopped
+there so that the session could close, so drc has no verdict line and the
+run wrote no record row. Every other check had reported. Setup and hold are met in every mode and corner on sign-off's own
 extraction (slack 63 of 63 items), and so are clock port skew (clocks 21 of
 21) and slew, capacitance and fanout (electrical 28 of 28). Crossings pass
 (18 of 18) with the configuration of aed1465, and so do the ``rtl``
@@ -100,7 +101,7 @@ all``, with b4612f9's bench.
      - ``the bench does not build: [...] flat.sv:60198:16: Wire inputs its own
        output, creating circular logic (wire x=x)`` (the flattened analog
        supply pads, the tool's)
-   * - drc (all but one extra-rule run finished)
+   * - drc (one extra-rule run stopped unfinished)
      - ``AFil.g2``: 5 windows of 800 um around the PHY's abstract, as in the
        fifth pass. Main deck: ``Pad.fR_M2`` 667, ``Pad.fR_M3`` to
        ``Pad.fR_TM1`` 86 each, ``Pad.fR_TM2`` 110 (``Min. recommended ...

@@ -265,7 +265,7 @@ six-thread runs of the same inputs.
      - 2,655,027 with macros (final stage)
    * - pass6 (twelve threads throughout; whole sign-off ``-j 12``)
      - flow and sign-off of b4612f9 on the RTL of 865418c
-     - whole sign-off run (one extra DRC run unfinished when recorded) and own checks
+     - whole sign-off run (one extra DRC run stopped unfinished) and own checks
      - met in every mode and corner (sign-off)
      - not recorded
      - met in every mode and corner (sign-off)

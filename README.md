@@ -52,7 +52,7 @@ row, and 2132 um high (doc/spec.rst, Floorplan).
 | scan chains | eight | eight of 1022 flops, shift simulated through every chain | `pass6` |
 | static IR drop (own check, default activity) | at most 3% per rail, 1.5% at the PHY | VDD 1.80%, VSS 2.60%; PHY pins 0.66% and 0.62% | `pass6` |
 | interface timing, PHY and host paths | met at slow and fast | 231 paths met at both | `pass6` |
-| DRC | clean | AFil.g2 in 5 windows over the PHY's abstract; main deck only the recommended pad exit lengths (Pad.fR) at the bond pads; one extra-rule run unfinished after 2 hours when recorded | `pass6` |
+| DRC | clean | AFil.g2 in 5 windows over the PHY's abstract; main deck only the recommended pad exit lengths (Pad.fR) at the bond pads; one extra-rule run stopped unfinished after 2 hours 40 | `pass6` |
 | LVS | clean | clean (27 of 27) | `pass6` |
 
 Closed: the specification, interface, design review, flow and integration
@@ -78,8 +78,9 @@ Open, each listed in signoff/pending with its figure:
   fill them. The main deck has none of the earlier passes' TopVia1, Metal5 and
   TopVia2 markers, and reads only the recommended exit lengths at the bond
   pads (Pad.fR), where the kit's I/O cell pad pin leaves each pad at full width
-  for 3 um of the 7 um asked for. One extra-rule run had not finished when
-  the record was written.
+  for 3 um of the 7 um asked for. One extra-rule run was stopped unfinished
+  after 2 hours 40 minutes, so drc gave no verdict and runs/signoff.csv still
+  holds the fourth pass's row.
 - Three findings are the tool's (rows starting 'tool:'): the bond pad ports
   counted as signal nets above Metal5 (routing), and the flattened model of
   the analog supply pads, which stops power, ir and the final netlist's
