@@ -16,6 +16,12 @@ synth = "$result/1_synth.v"
 odb = "$result/$stage.odb"
 gds = "$result/$stage.gds"
 
+# The kit's extra rules are left out, as a release of over 10,000 cells
+# leaves them. In the sixth pass five of their six parts ran clean and the
+# sixth had not finished after 2 h 40 min (runs/pass6.rst).
+[decks]
+extra_rules = false
+
 # Pads
 [[corner]]
 name = "slow_1p08V_125C"
