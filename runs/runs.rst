@@ -272,3 +272,12 @@ six-thread runs of the same inputs.
      - none at global route
      - AFil.g2 5 windows, Pad.fR (recommended) 1,121
      - 2,655,006 with macros (final stage)
+   * - signoff_pass6 (whole sign-off ``-j 3``)
+     - sign-off of 7b3fa4d on the sixth pass's databases
+     - whole sign-off run, extra DRC rules left out
+     - met in every mode and corner (sign-off, setup slack 0.101)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.050)
+     - none at global route
+     - AFil.g2 5 windows (Pad.fR at the kit's pads noted, not counted)
+     - 997,466 (sign-off's cell area)
