@@ -9,13 +9,16 @@ SIGNOFF_JOBS ?= 6
 include scripts/checks.mk
 
 .DEFAULT_GOAL := test
-.PHONY: test model cases flow place check gds views signoff
+.PHONY: test model formal cases flow place check gds views signoff
 
 test:
 	bash scripts/run_tests.sh
 
 model:
 	$(MAKE) -C model
+
+formal:
+	$(MAKE) -C formal
 
 cases:
 	python3 model/gen_cases.py

@@ -229,18 +229,21 @@ Faults found later
        the same VC over until it falls due, which can take up to 512 core cycles.
        This is found by reasoning on ``dll_fct``. No bench run shows it.
      - low
-     - Not reached, but the margin is small. No VC was passed over until it fell
-       due. The FCT register is freed once in three link words (5.76 core cycles)
-       even when ACKs and frames stream, while the drain changes a count only once
-       in 8 core cycles, so waiting VCs are served faster than they arise and the
-       scan does not stay in step. A VC was still passed over at six visits in a
-       row. A probe inside ``dll_tx``, used
-       outside the bench, measured up to 64 core cycles from a count change to
-       its FCT leaving the output register in the ``credits`` run, and 68 over
-       630 more batches at other phases, against 72. The specification's
-       argument for the bound counts two link words for each FCT, leaves out the
-       ACK ahead of it, and assumes that no other VC is served twice. The bench
-       cannot resolve the bound at the pins below about 90 core cycles (see the
-       testbench notes). The RTL is frozen, so nothing was changed.
-     - bench ``credits`` (one-word drain: nine batches of 135 one-word packets
-       on every VC, longest FCT wait at the far end 640 ns of 856 ns)
+     - Confirmed by proof, and the specification's bound was wrong. The proof
+       of 72 cycles fails at 73 with takes of the FCT word within 6 core cycles
+       and one count change in 8 cycles (``make formal``, task ``change72``).
+       The proved bounds, for takes within 16 cycles and any drain, are 41
+       cycles from falling due to the take, 545 between FCTs of one VC, inside
+       the 1024 that the link requires, and 561 from a count change to an FCT
+       that carries it. The specification now gives these and calls 8 x
+       ``VC_COUNT`` the usual delay. In the bench no VC was passed over until
+       it fell due. A probe inside ``dll_tx``, used outside the bench, measured
+       up to 64 core cycles in the ``credits`` run and 68 over 630 more
+       batches. The take latency of 16 cycles is argued from the output
+       register's priority order, not proved. The RTL is frozen and meets the
+       link's requirement, so nothing was changed. The counterexample needs the
+       takes in step with the scan, which the far-end model does not steer, so
+       it is not a bench case.
+     - proofs ``due``, ``resend`` and ``change`` (``make formal``), bench
+       ``credits`` (one-word drain: nine batches of 135 one-word packets on
+       every VC, longest FCT wait at the far end 640 ns of 856 ns)

@@ -417,10 +417,35 @@ cycle and sends the VC's count when it differs from the last one sent or when
 the VC is due, which happens to every VC in turn within 512 core cycles and to
 all of them when the handshake completes. While any VC is due, only due VCs are
 sent, so VCs whose counts change every few cycles cannot hold back a due FCT.
-While the link runs, a count that changes leaves the output register within
-8 x ``VC_COUNT`` core cycles (72 at nine VCs), because the scan reaches its VC
-within ``VC_COUNT`` + 1 cycles and the FCTs of all the other VCs and of one VC
-that falls due take at most two link words of 1.92 core cycles each.
+A VC falls due once in each rotation of 504 core cycles at nine VCs (56
+cycles a turn).
+
+The FCT timing is proved on ``dll_fct`` with SymbiYosys (``make formal``) for
+an output register that takes a waiting FCT within 16 core cycles. The order
+above lets at most an ACK, a NACK and one frame word go first, about eight
+core cycles at the link's word rate, which is argued here and not proved.
+The proofs leave the counts free, so that any VC may appear changed in any
+cycle and the bounds hold for every drain. The register banks' clock gates
+are modelled as enables. The handshake's own round, in which every VC is due
+at once, is not covered. Once it is over, the proofs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - core cycles
+   * - a due VC's FCT is taken after it falls due
+     - at most 41
+   * - FCTs of one VC are taken apart
+     - at most 545, inside the 1024 that the link requires
+   * - a changed count is carried by an FCT taken after the change
+     - at most 561
+
+A changed count usually leaves within about 8 x ``VC_COUNT`` cycles, once the
+scan reaches its VC, but that is not a bound. When the takes fall into step
+with the scan, a changed VC is passed over until it falls due. The proof of
+a 72-cycle bound fails with takes within 6 cycles and a count change every 8
+cycles, the drain's fastest, at 73 cycles.
 
 At a link clear the stages, the frame queue and the output register are emptied.
 A packet that ``tx_buffer`` is streaming is read to its end and dropped, so

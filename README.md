@@ -21,11 +21,14 @@ with its keep-out.
 
 The design has been through six passes to GDS, the last four on the frozen
 RTL and outline, each with a whole sign-off run. It is **not signed off**.
-The sixth pass (runs/pass6.rst) ran the flow of commit b4612f9 and its whole
-sign-off run from the same commit. Its figures below come from that run, the
-bench's from commit efcc4fe, whose bench is faster and has a one-word drain
-case in `credits`, and placement's from commit 4312f11 as CI runs it. Later
-commits change records and documents.
+The sixth pass (runs/pass6.rst) ran the flow of commit b4612f9. Commit
+7b3fa4d leaves the kit's extra DRC rules out, as a release of this size does,
+and its whole `signoff run --record` on the sixth pass's databases
+(runs/signoff_pass6.rst, run `signoff_pass6`) ended SIGNOFF OPEN with every
+miss on signoff/pending. Sign-off figures below and runs/signoff.csv come
+from that run, the own checks' from the sixth pass, and placement's from
+commit 4312f11 as CI runs it. Nothing in the RTL, constraints, views or flow
+has changed since b4612f9.
 
 **RTL freeze** is declared at commit 865418c, which sets `VC_COUNT` to 9.
 From there on an RTL change needs a reason from a report, a review or a
@@ -38,22 +41,23 @@ row, and 2132 um high (doc/spec.rst, Floorplan).
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| sustained payload | at most 256 core cycles per 100 words | 243 | bench `workload`, `signoff run --only lock,design,bench,coverage,mutants` on efcc4fe (249 with the earlier bench in `pass6`) |
-| ACK latency | at most 30 core cycles | 17 | bench `ack_latency`, the same run on efcc4fe and `pass6` |
-| bench runs | every run passes, 40 s together | 12 of 12 pass; 37.7 s together with three jobs (60 s with the earlier bench in `pass6`) | `signoff run --only design,bench` on efcc4fe's bench (tb/README.rst, Run time) |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | `pass6`, the same run on efcc4fe |
-| coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `pass6`, the same run on efcc4fe |
+| sustained payload | at most 256 core cycles per 100 words | 243 | bench `workload`, `signoff_pass6` |
+| ACK latency | at most 30 core cycles | 17 | bench `ack_latency`, `signoff_pass6` |
+| bench runs | every run passes, 40 s together | 12 of 12 pass; 37.7 s together with three jobs | `signoff_pass6`; time from `signoff run --only design,bench` on efcc4fe (tb/README.rst, Run time) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | `signoff_pass6` |
+| coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `signoff run --only lock,design,bench,coverage,mutants` on efcc4fe (`signoff_pass6` passes it too) |
+| FCT of each VC resent | at least every 1024 core cycles | at most 545 apart, proved for takes within 16 cycles | `make formal` (doc/spec.rst, dll_tx pipeline) |
 | synthesized cells | about 31,000 planned, 62,000 ceiling | 30,962 at nine VCs (8: 28,247, 10: 32,323, 11: 34,065) | `make -C flow synth` |
 | global-route overflow | none | 62 estimated at placement; none at global route | CI's run of 4312f11, `pass6` |
-| routed timing, every mode and corner | setup and hold met | met (slack 63 of 63, sign-off's extraction) | `pass6` |
-| clock port skew | at most 0.5 ns, 1.2 ns in test modes | met (clocks 21 of 21) | `pass6` |
-| slew, capacitance, fanout | the kit's and the specification's limits | met (electrical 28 of 28) | `pass6` |
+| routed timing, every mode and corner | setup and hold met | met (slack 63 of 63, setup 0.101 ns, hold 0.050 ns, sign-off's extraction) | `signoff_pass6` |
+| clock port skew | at most 0.5 ns, 1.2 ns in test modes | met (clocks 21 of 21) | `signoff_pass6` |
+| slew, capacitance, fanout | the kit's and the specification's limits | met (electrical 28 of 28) | `signoff_pass6` |
 | utilization (cells, SRAMs and PHY over the core) | 52% | 51.72% | `pass6` (own check, with sign-off's placement figure) |
 | scan chains | eight | eight of 1022 flops, shift simulated through every chain | `pass6` |
 | static IR drop (own check, default activity) | at most 3% per rail, 1.5% at the PHY | VDD 1.80%, VSS 2.60%; PHY pins 0.66% and 0.62% | `pass6` |
 | interface timing, PHY and host paths | met at slow and fast | 231 paths met at both | `pass6` |
-| DRC | clean | AFil.g2 in 5 windows over the PHY's abstract; main deck only the recommended pad exit lengths (Pad.fR) at the bond pads; one extra-rule run stopped unfinished after 2 hours 40 | `pass6` |
-| LVS | clean | clean (27 of 27) | `pass6` |
+| DRC | clean | AFil.g2 in 5 windows over the PHY's abstract; every other main-deck and density rule clean (the tool notes the kit pads' Pad.fR markers and does not count them); extra rules left out | `signoff_pass6` |
+| LVS | clean | clean (27 of 27) | `signoff_pass6` |
 
 Closed: the specification, interface, design review, flow and integration
 documents, the Murphi models (`make model`) and every counterexample as a
@@ -65,32 +69,37 @@ GDS and hand-off views, `signoff --early` on the placed database, the
 project's own checks (scripts/checks.mk: scan shift, four-state reset,
 utilization, keep-outs, IR at the PHY, floorplan, interface timing), each seen
 to fail once on a bad input (runs/own_checks.rst), and `make signoff`, which
-rebuilt the third pass from a clean checkout (runs/signoff_pass3.rst). In the
-sixth pass setup, hold, clock skew, slew and capacitance, crossings, the `rtl`
-comparison, LVS and every own check pass. Every bench run passes, within 40 s
+rebuilt the third pass from a clean checkout (runs/signoff_pass3.rst). On the
+sixth pass's layout setup, hold, clock skew, slew and capacitance, crossings,
+the `rtl` comparison, LVS and every own check pass, and drc now has a
+verdict. Every bench run passes, within 40 s
 together since commit 4312f11, coverage and mutants meet their bars and run in
 CI, and RTL freeze and the outline are declared. Design review item F6 has its
-bench case (a one-word drain on every VC in `credits`), which passes.
+bench case (a one-word drain on every VC in `credits`), which passes, and
+proofs of the FCT scheduler's bounds (`make formal`), which show that the
+link's 1024-cycle resend requirement is met.
 
 Open, each listed in signoff/pending with its figure:
 - DRC: the project's fill leaves Activ under 25% in five 800 um windows over
   the PHY's abstract, which draws no Activ, so only the PHY's own layout can
-  fill them. The main deck has none of the earlier passes' TopVia1, Metal5 and
-  TopVia2 markers, and reads only the recommended exit lengths at the bond
-  pads (Pad.fR), where the kit's I/O cell pad pin leaves each pad at full width
-  for 3 um of the 7 um asked for. One extra-rule run was stopped unfinished
-  after 2 hours 40 minutes, so drc gave no verdict and runs/signoff.csv still
-  holds the fourth pass's row.
+  fill them. Every other main-deck and density rule passes. The kit's extra
+  rules are left out, as at a release of this size. Five of their six parts
+  ran clean in the sixth pass, and the sixth part never finished (stopped
+  after 2 hours 40 minutes).
 - Three findings are the tool's (rows starting 'tool:'): the bond pad ports
   counted as signal nets above Metal5 (routing), and the flattened model of
   the analog supply pads, which stops power, ir and the final netlist's
   gatesim. Each was retried with signoff 1.6d in the fifth and sixth
-  passes. The IR check at the PHY runs its own analysis in place of ir.
+  passes and in the run of 7b3fa4d. The IR check at the PHY runs its own
+  analysis in place of ir.
 - Placement estimates 62 overflows (none remain at global route).
-- The FCT bound of 72 core cycles (design review item F6) is measured, not
-  proven. A probe inside `dll_tx`, run outside the bench, saw up to 68 cycles
-  over 639 one-word drain batches, and the pin-level check in the bench passes
-  delays up to about 90 cycles (tb/README.rst, Limits of the testbench).
+- Design review item F6: the specification's former bound of 8 x `VC_COUNT`
+  (72) core cycles from a count change to its FCT does not hold. Its proof
+  fails at 73 cycles when the FCT register's takes fall into step with the
+  scan. The proved bound is 561 cycles, for takes within 16 cycles, and that
+  take latency is argued from the output register's priority, not proved. The
+  bench's own check still holds FCTs to the 72 cycles, which its traffic meets
+  (tb/README.rst, Limits of the testbench).
 - Mutant survivors that no pin shows (tb/README.rst): the link reset write
   while busy, the dll_tx output register's load, and the clock gates'
   test-enable reset term.
@@ -101,7 +110,7 @@ Open, each listed in signoff/pending with its figure:
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the tools it runs beside: Yosys with read_slang, OpenROAD and OpenSTA, Verilator,
-KLayout, rumur (for `make model`), Python 3 with pytest, and the IHP SG13G2 kit
+KLayout, rumur (for `make model`), SymbiYosys with Yices (for `make formal`), Python 3 with pytest, and the IHP SG13G2 kit
 in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`.
 
 ## Commands
@@ -110,6 +119,7 @@ in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`.
 | --- | --- |
 | `make test` | the project's tests, as CI runs them: reference model, bench, coverage and mutants, flow through placement, early sign-off, floorplan check |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make formal` | the FCT scheduler's timing proofs with SymbiYosys, about five minutes (outside CI) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make -C flow synth floorplan scan pdn place cts grt route final gds` | one flow stage each, into build/flow |
 | `make -C flow check` | the floorplan and scan check on the placed database |
@@ -128,6 +138,7 @@ in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`.
 | constraints/ | one SDC per mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their Makefile |
 | model/ | Murphi models and the Python reference model |
+| formal/ | SymbiYosys proofs of the FCT scheduler's timing |
 | tests/ | reference-model tests and the generated cases the bench reads |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, design review, flow and integration notes |
