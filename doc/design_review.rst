@@ -240,10 +240,12 @@ Faults found later
        it fell due. A probe inside ``dll_tx``, used outside the bench, measured
        up to 64 core cycles in the ``credits`` run and 68 over 630 more
        batches. The take latency of 16 cycles is argued from the output
-       register's priority order, not proved. The RTL is frozen and meets the
-       link's requirement, so nothing was changed. The counterexample needs the
-       takes in step with the scan, which the far-end model does not steer, so
-       it is not a bench case.
+       register's priority order, not proved. A probe bound into the twelve
+       bench runs (``make -C formal probe``) measured at most 6 cycles over
+       7,557 takes with the link up. The RTL is frozen and meets the link's
+       requirement, so nothing was changed. The counterexample needs the takes
+       in step with the scan, which the far-end model does not steer, so it is
+       not a bench case.
      - proofs ``due``, ``resend`` and ``change`` (``make formal``), bench
        ``credits`` (one-word drain: nine batches of 135 one-word packets on
        every VC, longest FCT wait at the far end 640 ns of 856 ns)

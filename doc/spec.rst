@@ -421,9 +421,13 @@ A VC falls due once in each rotation of 504 core cycles at nine VCs (56
 cycles a turn).
 
 The FCT timing is proved on ``dll_fct`` with SymbiYosys (``make formal``) for
-an output register that takes a waiting FCT within 16 core cycles. The order
-above lets at most an ACK, a NACK and one frame word go first, about eight
-core cycles at the link's word rate, which is argued here and not proved.
+an output register that takes a waiting FCT within 16 core cycles while the
+lanes run. The order above lets at most an ACK, a NACK and one frame word go
+first, about eight core cycles at the link's word rate, which is argued here
+and not proved. A probe bound into the twelve bench runs outside the bench
+(``make -C formal probe``) measured at most 6 cycles over 7,557 FCTs taken
+while the link was up. While the lanes restart or are cleared no word leaves,
+and the bounds below restart with them.
 The proofs leave the counts free, so that any VC may appear changed in any
 cycle and the bounds hold for every drain. The register banks' clock gates
 are modelled as enables. The handshake's own round, in which every VC is due

@@ -97,7 +97,8 @@ Open, each listed in signoff/pending with its figure:
   (72) core cycles from a count change to its FCT does not hold. Its proof
   fails at 73 cycles when the FCT register's takes fall into step with the
   scan. The proved bound is 561 cycles, for takes within 16 cycles, and that
-  take latency is argued from the output register's priority, not proved. The
+  take latency is argued from the output register's priority and measured
+  (at most 6 cycles in the bench runs), not proved. The
   bench's own check still holds FCTs to the 72 cycles, which its traffic meets
   (tb/README.rst, Limits of the testbench).
 - Mutant survivors that no pin shows (tb/README.rst): the link reset write
