@@ -281,3 +281,12 @@ six-thread runs of the same inputs.
      - none at global route
      - AFil.g2 5 windows (Pad.fR at the kit's pads noted, not counted)
      - 997,466 (sign-off's cell area)
+   * - make_signoff_7b3fa4d (twelve threads, ``signoff run -j 12``)
+     - ``make signoff`` from a clean checkout of 7b3fa4d
+     - GDS, views, whole sign-off run and own checks
+     - met in every mode and corner (sign-off, setup slack 0.101)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.050)
+     - none at global route
+     - AFil.g2 5 windows, as in signoff_pass6
+     - the sixth pass's, to the bit

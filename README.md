@@ -69,7 +69,9 @@ GDS and hand-off views, `signoff --early` on the placed database, the
 project's own checks (scripts/checks.mk: scan shift, four-state reset,
 utilization, keep-outs, IR at the PHY, floorplan, interface timing), each seen
 to fail once on a bad input (runs/own_checks.rst), and `make signoff`, which
-rebuilt the third pass from a clean checkout (runs/signoff_pass3.rst). On the
+rebuilt the sixth pass to the bit from a clean checkout of 7b3fa4d in 3 hours
+33 minutes at twelve threads and ran the whole sign-off and every own check
+on it (runs/make_signoff_7b3fa4d.rst). On the
 sixth pass's layout setup, hold, clock skew, slew and capacitance, crossings,
 the `rtl` comparison, LVS and every own check pass, and drc now has a
 verdict. Every bench run passes, within 40 s
