@@ -26,8 +26,11 @@ The sixth pass (runs/pass6.rst) ran the flow of commit b4612f9. Commit
 and its whole `signoff run --record` on the sixth pass's databases
 (runs/signoff_pass6.rst, run `signoff_pass6`) ended SIGNOFF OPEN with every
 miss on signoff/pending. Sign-off figures below and runs/signoff.csv come
-from that run, the own checks' from the sixth pass, and placement's from
-commit 4312f11 as CI runs it. Nothing in the RTL, constraints, views or flow
+from that run, and `make signoff` from a clean checkout of 7b3fa4d
+(runs/make_signoff_7b3fa4d.rst) gave them again on a rebuild that matches the
+sixth pass to the bit. The own checks' figures come from the sixth pass and
+that rebuild alike, the FCT proofs' and probe's from commit beb9def, and
+placement's from commit 4312f11 as CI runs it. Nothing in the RTL, constraints, views or flow
 has changed since b4612f9.
 
 **RTL freeze** is declared at commit 865418c, which sets `VC_COUNT` to 9.
