@@ -135,3 +135,8 @@ max = 256
 [[goal]]
 figure = "bench_ack_latency_core_cycles"
 max = 30
+
+# Outline fixed at RTL freeze from 52% utilization: 4360 x 2132 um
+[[goal]]
+figure = "die_area_um2"
+max = 9295520
