@@ -339,6 +339,134 @@ foreach pad_name [concat $pads_north $pads_south] {
 }
 puts "Pad stubs: $pad_stubs north and south pads joined to the core ring, $pad_stub_cuts TopVia2 cuts"
 
+# Core ring to the west and east supply pads
+# West and east the ring is on TopMetal1, and pdngen's own stubs
+# (-connect_to_pads) run on TopMetal2 from each ring onto the pads' TopMetal1
+# supply bands. They join every VSS pad, but no VDD pad: the VDD pad's own
+# TopMetal2 pin lies over its VDD band, and pdngen leaves that band out. The
+# sixth pass therefore fed the core from the west and east VDD pads only
+# through the pad ring bus and their neighbours' stubs. A core supply pad whose
+# own net has no stub from its ring gets one here: TopMetal2 from the ring,
+# with a TopVia2 array on it, onto the pad's TopMetal2 pin of that net (or,
+# where it has none, onto its TopMetal1 band through a second array), in the
+# widest gap along the pin that keeps pad_stub_clearance from every other
+# TopMetal2 supply and analog shape.
+proc side_ring {net_name west} {
+  global block core_llx core_urx
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] != "RING" || [[$box getTechLayer] getName] != "TopMetal1"} {
+        continue
+      }
+      if {($west && [$box xMax] < [ord::microns_to_dbu $core_llx]) ||
+          (!$west && [$box xMin] > [ord::microns_to_dbu $core_urx])} {
+        return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  error "no $net_name ring on TopMetal1 on the [expr {$west ? "west" : "east"}] side"
+}
+
+proc has_stub {pad net_name ring} {
+  global block
+  set pad_box [$pad getBBox]
+  lassign $ring rx0 ry0 rx1 ry1
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] != "STRIPE" || [[$box getTechLayer] getName] != "TopMetal2"} {
+        continue
+      }
+      if {[$box xMax] > [$pad_box xMin] && [$box xMin] < [$pad_box xMax] &&
+          [$box yMax] > [$pad_box yMin] && [$box yMin] < [$pad_box yMax] &&
+          [$box xMax] > $rx0 && [$box xMin] < $rx1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set side_stubs {}
+foreach pad_name [concat $pads_west $pads_east] {
+  set pad [$block findInst $pad_name]
+  switch [[$pad getMaster] getName] {
+    sg13g2_IOPadVdd {set net_name VDD}
+    sg13g2_IOPadVss {set net_name VSS}
+    default {continue}
+  }
+  set pad_box [$pad getBBox]
+  set west [expr {[$pad_box xMax] <= [ord::microns_to_dbu $core_llx]}]
+  set ring [side_ring $net_name $west]
+  if {[has_stub $pad $net_name $ring]} {
+    continue
+  }
+  lassign $ring rx0 - rx1 -
+  # The pin or band nearest the core, clear of the bond pad's edge pin
+  set target {}
+  set on_pin 1
+  foreach layer_name {TopMetal2 TopMetal1} {
+    foreach shape [pin_shapes $pad [string tolower $net_name] $layer_name] {
+      lassign $shape sx0 - sx1 -
+      if {$sx1 - $sx0 < [ord::microns_to_dbu 10.0]} {
+        continue
+      }
+      if {$target == {} || ($west && $sx1 > [lindex $target 2]) || (!$west && $sx0 < [lindex $target 0])} {
+        set target $shape
+      }
+    }
+    if {$target != {}} {
+      break
+    }
+    set on_pin 0
+  }
+  if {$target == {}} {
+    error "no $net_name pin or band at $pad_name"
+  }
+  lassign $target tx0 ty0 tx1 ty1
+  set x0 [expr {$west ? $tx0 : $rx0}]
+  set x1 [expr {$west ? $rx1 : $tx1}]
+  set blocked {}
+  foreach other {VDD VSS VDDA VSSA} {
+    foreach wire [[$block findNet $other] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] != "TopMetal2" ||
+            [$box xMax] + $pad_stub_gap <= $x0 || [$box xMin] - $pad_stub_gap >= $x1} {
+          continue
+        }
+        lappend blocked [list [expr {[$box yMin] - $pad_stub_gap}] [expr {[$box yMax] + $pad_stub_gap}]]
+      }
+    }
+  }
+  set free_y0 $ty0
+  set best {0 0}
+  foreach span [concat [lsort -integer -index 0 $blocked] [list [list $ty1 $ty1]]] {
+    lassign $span s0 s1
+    set gap_y1 [expr {min($s0, $ty1)}]
+    if {$gap_y1 - $free_y0 > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $free_y0 $gap_y1]
+    }
+    set free_y0 [expr {max($free_y0, $s1)}]
+  }
+  lassign $best g0 g1
+  if {$g1 - $g0 < 2 * $pad_stub_half} {
+    error "no room for a $net_name stub of [expr {2 * [ord::dbu_to_microns $pad_stub_half]}] um at $pad_name"
+  }
+  set middle [expr {($g0 + $g1) / 2}]
+  set y0 [expr {$middle - $pad_stub_half}]
+  set y1 [expr {$middle + $pad_stub_half}]
+  set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  add_rect $wire TopMetal2 $x0 $y0 $x1 $y1
+  set cuts [via_array $wire $rx0 $y0 $rx1 $y1]
+  if {!$on_pin} {
+    incr cuts [via_array $wire $tx0 $y0 $tx1 $y1]
+  }
+  lappend side_stubs "$pad_name $net_name [ord::dbu_to_microns $x0]-[ord::dbu_to_microns $x1] x [ord::dbu_to_microns $y0]-[ord::dbu_to_microns $y1] um, $cuts TopVia2 cuts"
+}
+puts "Pad stubs: [llength $side_stubs] west and east supply pads joined to the core ring"
+foreach stub $side_stubs {
+  puts "  $stub"
+}
+
 # pdngen joins the core ring to the core supply pins of every pad, including
 # the PHY's own pads, whose analog supply wires must cross the same gap. A ring
 # strap that meets an analog wire on its own layer is removed with its vias,
