@@ -249,6 +249,51 @@ foreach side {south west north east} {
     "[llength $found] pads[expr {$wanted eq $found ? "" : ", first difference at position $first_difference: [lindex $found $first_difference]"}]"
 }
 
+# Core supply pads: a stub of the pad's own net from the core ring into the pad
+proc joins_ring {net_name box} {
+  set rings {}
+  set stubs {}
+  foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia]} {
+        continue
+      }
+      switch [$shape getWireShapeType] {
+        RING {lappend rings $shape}
+        STRIPE {lappend stubs $shape}
+      }
+    }
+  }
+  foreach stub $stubs {
+    if {[$stub xMax] <= [$box xMin] || [$stub xMin] >= [$box xMax] ||
+        [$stub yMax] <= [$box yMin] || [$stub yMin] >= [$box yMax]} {
+      continue
+    }
+    foreach ring $rings {
+      if {[$stub xMax] > [$ring xMin] && [$stub xMin] < [$ring xMax] &&
+          [$stub yMax] > [$ring yMin] && [$stub yMin] < [$ring yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set supply_pads 0
+set unjoined {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    sg13g2_IOPadVdd {set net_name VDD}
+    sg13g2_IOPadVss {set net_name VSS}
+    default {continue}
+  }
+  incr supply_pads
+  if {![joins_ring $net_name [$inst getBBox]]} {
+    lappend unjoined [$inst getName]
+  }
+}
+result "supply pad stubs" [expr {$supply_pads == 8 && [llength $unjoined] == 0}] \
+  "[expr {$supply_pads - [llength $unjoined]}] of $supply_pads core supply pads with a stub of their own net from the ring[expr {[llength $unjoined] ? ", none at [join $unjoined {, }]" : ""}]"
+
 # Scan chains: traced from each scan-in pad through the scan inputs, across
 # the buffers and hold delay cells that repair may have put on a flop's output.
 # Repair also uses the scan-out mux's cell in logic, so the muxes are known by
