@@ -9,6 +9,8 @@ SCAN_REPORT ?= $(dir $(CHECK_DB))3_place_scan.rpt
 SIGNOFF_DIR ?= build/signoff/spfi_chip
 SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 CHECK_OUT ?= build/checks
+# The workload's window as the gate-level simulation dumps it, for power and IR
+ACTIVITY ?= $(CHECK_OUT)/gate_sim/workload.vcd
 # The PHY's digital power on VDD, the estimate of the integration notes
 PHY_POWER_MW ?= 25
 CHECK_CPUS ?= 0-5
@@ -23,7 +25,7 @@ CHECK_ENV := RESULT_DIR=$(abspath $(dir $(CHECK_DB))) THREADS=1 VC_COUNT=$(or $(
 CHECK_RUN := taskset -c $(CHECK_CPUS)
 CHECK_OPENROAD := $(CHECK_RUN) openroad -no_init -no_splash -exit
 
-OWN_CHECKS := scan-shift reset-x gate-sim utilization keepout phy-ir floorplan-final interface-timing
+OWN_CHECKS := scan-shift reset-x gate-sim power-estimate utilization keepout phy-ir floorplan-final interface-timing
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -41,11 +43,19 @@ scan-shift:
 	$(CHECK_RUN) python3 scripts/scan_shift.py --db $(CHECK_DB) --scan-report $(SCAN_REPORT) \
 	  --out $(CHECK_OUT)/scan_shift 2>&1 | tee $(CHECK_OUT)/scan_shift.log; exit $${PIPESTATUS[0]}
 
-# Every run of the bench on the final netlist, four start states each
+# Every run of the bench on the final netlist, four start states each, and
+# one more of the workload that writes its activity
 gate-sim:
 	@mkdir -p $(CHECK_OUT)
-	$(CHECK_RUN) python3 scripts/gate_sim.py --db $(CHECK_DB) --out $(CHECK_OUT)/gate_sim 2>&1 | \
+	$(CHECK_RUN) python3 scripts/gate_sim.py --db $(CHECK_DB) --out $(CHECK_OUT)/gate_sim --activity $(ACTIVITY) 2>&1 | \
 	  tee $(CHECK_OUT)/gate_sim.log; exit $${PIPESTATUS[0]}
+
+# Needs the activity of gate-sim on the same database
+power-estimate:
+	@mkdir -p $(CHECK_OUT)
+	$(CHECK_ENV) $(CHECK_RUN) python3 scripts/power_estimate.py --db $(CHECK_DB) --spef $(SPEF_DIR)/typ_1p20V_25C.spef \
+	  --activity $(ACTIVITY) --out $(CHECK_OUT)/power --phy-power-mw $(PHY_POWER_MW) 2>&1 | \
+	  tee $(CHECK_OUT)/power_estimate.log; exit $${PIPESTATUS[0]}
 
 reset-x:
 	@mkdir -p $(CHECK_OUT)
@@ -69,11 +79,11 @@ keepout:
 phy-ir:
 	@mkdir -p $(CHECK_OUT)
 	@status=0; \
-	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) SPEF_TYP=$(SPEF_DIR)/typ_1p20V_25C.spef IR_OUT=$(CHECK_OUT)/phy_ir \
-	  PHY_POWER_MW=$(PHY_POWER_MW) $(CHECK_OPENROAD) scripts/phy_ir.tcl 2>&1 | tee $(CHECK_OUT)/phy_ir.log; \
-	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	python3 scripts/check_phy_ir.py --ir $(CHECK_OUT)/phy_ir 2>&1 | tee -a $(CHECK_OUT)/phy_ir.log; \
-	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) SPEF_TYP=$(SPEF_DIR)/typ_1p20V_25C.spef ACTIVITY=$(ACTIVITY) \
+	  IR_OUT=$(CHECK_OUT)/phy_ir PHY_POWER_MW=$(PHY_POWER_MW) $(CHECK_OPENROAD) scripts/phy_ir.tcl 2>&1 | \
+	  tee $(CHECK_OUT)/phy_ir.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	python3 scripts/check_phy_ir.py --ir $(CHECK_OUT)/phy_ir --activity $(ACTIVITY) --db $(CHECK_DB) 2>&1 | \
+	  tee -a $(CHECK_OUT)/phy_ir.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
 floorplan-final:

@@ -2,6 +2,7 @@
 """Runs of the project's testbench on the final netlist, with zero-delay cell models."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -65,6 +66,58 @@ def bench_run(binary, label, plusargs, log, timeout):
     return label, "PASS", shown, seconds
 
 
+def drop_real_variables(vcd):
+    """Rewrites a VCD without its real variables, whose values OpenSTA's reader stops on."""
+    kept = vcd.with_suffix(".part")
+    dropped = 0
+    with vcd.open("rb") as reader, kept.open("wb") as writer:
+        for line in reader:
+            if line.lstrip().startswith(b"$var real"):
+                dropped += 1
+                continue
+            writer.write(line)
+            if line.startswith(b"$enddefinitions"):
+                break
+        for line in reader:
+            if not line.startswith(b"r"):
+                writer.write(line)
+    kept.replace(vcd)
+    return dropped
+
+
+def activity_run(binary, label, plusargs, log, timeout, vcd):
+    """The workload run that dumps its window: its verdict and the window that the log gives."""
+    label, verdict, shown, seconds = bench_run(binary, label, plusargs, log, timeout)
+    text = Path(log).read_text(errors="replace")
+    window = re.search(r"^ACTIVITY WINDOW (\S+) (\S+) ns, (\d+) words upstream, (\d+) downstream$", text, re.MULTILINE)
+    bench = re.search(r"^workload: (\d+) words upstream, (\d+) downstream in (\S+) ns$", text, re.MULTILINE)
+    figure = re.search(r"^FIGURE core_cycles_per_100_words (\d+)$", text, re.MULTILINE)
+    shown = [line for line in shown if not line.startswith("BENCH PASS")]
+    # The run stops at the end of the window, so it never reaches BENCH PASS
+    if verdict.startswith("ended on") or verdict == "PASS":
+        verdict = "PASS"
+    if verdict != "PASS":
+        return label, verdict, shown, seconds, None
+    if not window or not bench or not figure:
+        missing = [name for name, found in (("ACTIVITY WINDOW", window), ("workload:", bench), ("FIGURE", figure))
+                   if not found]
+        return label, f"no line {', '.join(missing)}", shown, seconds, None
+    from_ns, to_ns = float(window.group(1)), float(window.group(2))
+    counted = (int(window.group(3)), int(window.group(4)))
+    measured = (int(bench.group(1)), int(bench.group(2)))
+    if counted != measured or abs(to_ns - from_ns - float(bench.group(3))) > 0.001:
+        return label, (f"window {from_ns:.3f} to {to_ns:.3f} ns with {counted[0]} and {counted[1]} words, "
+                       f"the bench's {bench.group(3)} ns with {measured[0]} and {measured[1]}"), shown, seconds, None
+    if not Path(vcd).is_file() or Path(vcd).stat().st_size == 0:
+        return label, f"{vcd} was not written", shown, seconds, None
+    drop_real_variables(Path(vcd))
+    shown.append(f"window {from_ns:.3f} to {to_ns:.3f} ns, {counted[0]} and {counted[1]} words")
+    record = {"vcd": str(vcd), "scope": "power_window/spfi_tb/dut", "from_ns": from_ns, "to_ns": to_ns,
+              "upstream_words": counted[0], "downstream_words": counted[1],
+              "core_cycles_per_100_words": int(figure.group(1)), "plusargs": plusargs}
+    return label, "PASS", shown, seconds, record
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
@@ -77,6 +130,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=0, help="build jobs and runs at once (default: CPUs available, "
                         "at most 8)")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
+    parser.add_argument("--activity", help="VCD of the workload run's throughput window, written by one more run "
+                        "of the workload, with its window beside it in a .window.json file")
     arguments = parser.parse_args()
 
     jobs = arguments.jobs or min(8, len(os.sched_getaffinity(0)))
@@ -93,7 +148,8 @@ def main():
                    kit / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
     phy_model = ROOT / "views/serdes_phy_model.sv"
     bench_files = [ROOT / name for name in bench["files"]]
-    for path in libraries + sram_models + [phy_model] + bench_files:
+    window_top = SCRIPT_DIR / "power_window.sv"
+    for path in libraries + sram_models + [phy_model] + bench_files + ([window_top] if arguments.activity else []):
         if not path.is_file():
             fail(f"{path} does not exist")
 
@@ -111,6 +167,16 @@ def main():
     if unknown or not wanted:
         fail(f"no bench run named {', '.join(unknown) or 'at all'}; design.json has {', '.join(entries)}")
     period_ns = design["clocks"][0]["period_ns"]
+    if arguments.activity and "workload" not in entries:
+        fail(f"the activity needs the bench run 'workload'; design.json has {', '.join(entries)}")
+
+    # A failed run must leave no activity behind
+    if arguments.activity:
+        vcd = Path(arguments.activity).resolve()
+        window_record = vcd.with_suffix(".window.json")
+        vcd.parent.mkdir(parents=True, exist_ok=True)
+        vcd.unlink(missing_ok=True)
+        window_record.unlink(missing_ok=True)
 
     # Netlist
     if arguments.netlist:
@@ -160,13 +226,19 @@ def main():
     # The bench's test process becomes one C++ coroutine of about 136,000 lines,
     # which takes most of the build, so the compiler runs at -O1 (13 min against
     # 17 min at Verilator's -Os, with the same run times).
+    # With an activity to write, the bench runs under power_window.sv, and
+    # every run uses that build. Instances whose names start with an
+    # underscore are traced only with --trace-underscore.
     build = out / "obj"
+    top = "power_window" if arguments.activity else bench["top"]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-DFUNCTIONAL", "--x-initial", "unique", "--top-module", bench["top"],
+               "-Wno-style", "-DFUNCTIONAL", "--x-initial", "unique", "--top-module", top,
                "-Mdir", str(build), "-j", str(jobs), "-o", "gate_bench",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
                str(bench_files[0]), str(phy_model), str(netlist), str(cells), str(own_cells)]
     command += [str(path) for path in sram_models] + [str(path) for path in bench_files[1:]]
+    if arguments.activity:
+        command += ["--trace", "--trace-underscore", str(window_top)]
     seconds = run(command, out / "build.log", 3600, cwd=ROOT)
     print(f"gate_sim: bench built in {seconds:.0f} s")
 
@@ -185,7 +257,16 @@ def main():
             runs.append((build / "gate_bench", f"{name}/{tag}", plusargs, out / f"run_{name}_{tag}.log",
                          arguments.timeout))
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(lambda entry: bench_run(*entry), runs))
+        pending = pool.map(lambda entry: bench_run(*entry), runs)
+        if arguments.activity:
+            plusargs = entries["workload"] + [f"+period_ns={period_ns}", "+verilator+seed+1",
+                                              "+verilator+rand+reset+2", f"+activity_vcd={vcd}"]
+            activity = pool.submit(activity_run, build / "gate_bench", "workload/activity", plusargs,
+                                   out / "run_workload_activity.log", arguments.timeout, vcd)
+        results = list(pending)
+    if arguments.activity:
+        *result, record = activity.result()
+        results.append(tuple(result))
 
     # Verdict
     misses = 0
@@ -196,6 +277,16 @@ def main():
     left_out = [name for name in entries if name not in wanted]
     if misses:
         fail(f"{misses} of {len(results)} runs did not pass, logs in {out}")
+
+    # Window record, with the database it belongs to
+    if arguments.activity:
+        record["netlist"] = str(netlist)
+        if arguments.db:
+            record["database"] = str(database)
+            record["database_sha256"] = hashlib.sha256(database.read_bytes()).hexdigest()
+        window_record.write_text(json.dumps(record, indent=1) + "\n")
+        print(f"gate_sim: activity of the workload's window in {vcd} ({vcd.stat().st_size / 1e6:.0f} MB), "
+              f"{record['from_ns']:.3f} to {record['to_ns']:.3f} ns, recorded in {window_record}")
     print(f"gate_sim: PASS, {len(results)} runs of the bench on {netlist.name}, {len(wanted)} tests from "
           f"{len(starts)} start states, left out: {', '.join(left_out) or 'none'}")
 

@@ -1,8 +1,9 @@
 # Static IR drop of VDD and VSS on the final database, fed from the supply pads
-# Environment: CHECK_DB, SPEF_TYP, IR_OUT, PHY_POWER_MW
+# Environment: CHECK_DB, SPEF_TYP, ACTIVITY, IR_OUT, PHY_POWER_MW
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
-foreach file [list $::env(CHECK_DB) $::env(SPEF_TYP)] {
+file delete $::env(IR_OUT)/annotation.rpt $::env(IR_OUT)/instances.rpt
+foreach file [list $::env(CHECK_DB) $::env(SPEF_TYP) $::env(ACTIVITY)] {
   if {![file isfile $file]} {
     puts "phy_ir: FAIL: $file does not exist"
     exit 1
@@ -81,10 +82,13 @@ set_load 0 [all_outputs]
 set_case_analysis 0 [get_ports scan_en]
 read_spef -corner typ $::env(SPEF_TYP)
 
-# Activity is OpenSTA's default: 10% of the clock rate at inputs, propagated
-# through the logic. The PHY's Liberty has no power, so its digital power is
-# the estimate of the integration notes, added at its own pins.
+# Activity of the workload's window from the gate-level run. The PHY's
+# Liberty has no power, so its digital power is the estimate of the
+# integration notes, added at its own pins.
+read_vcd -scope power_window/spfi_tb/dut $::env(ACTIVITY)
+report_activity_annotation > $::env(IR_OUT)/annotation.rpt
 report_power -corner typ
+report_power -corner typ -instances [get_cells *] -digits 6 > $::env(IR_OUT)/instances.rpt
 set phy_power [expr {$::env(PHY_POWER_MW) * 1e-3}]
 set_pdnsim_inst_power -inst $phy_instance -power $phy_power -corner typ
 puts "phy_ir: $phy_instance digital power $::env(PHY_POWER_MW) mW"
