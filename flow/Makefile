@@ -146,22 +146,68 @@ $(RESULT_DIR)/7_eco.gds.inputs: $(RESULT_DIR)/7_eco.odb $(PHY_GDS) FORCE
 $(RESULT_DIR)/7_eco.gds: $(RESULT_DIR)/7_eco.gds.inputs
 	GDS_STEM=7_eco taskset -c $(CPUS) tclsh $(FLOW_DIR)/gds.tcl > $(RESULT_DIR)/7_eco_gds.log 2>&1
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of every mode, from
-# the ECO stage's database and sign-off's extraction of it
+# Hand-off views of the ECO stage's database. The ECO rounds extract their
+# inputs (6_final, 7_eco_1) and never 7_eco itself, so the views run sign-off's
+# extraction once more on it. VIEW_SIGNOFF_RUN may name the folder of a whole
+# sign-off run of the same database instead, and its parasitics are then taken
+# as they are. Either way sign-off's copy of the database must equal 7_eco.odb.
 VIEW_DIR ?= $(RESULT_DIR)/views
-VIEW_EXTRACTION := $(RESULT_DIR)/7_eco_views_extraction
+VIEW_SIGNOFF_RUN ?=
+VIEW_EXTRACTION := $(or $(VIEW_SIGNOFF_RUN),$(RESULT_DIR)/7_eco_views_extraction)
+HANDOFF_VIEWS := spfi_chip.gds spfi_chip.lef spfi_chip.v \
+  spfi_chip_slow.lib spfi_chip_typ.lib spfi_chip_fast.lib \
+  spfi_chip_slow.spef spfi_chip_typ.spef spfi_chip_fast.spef \
+  func.sdc shift.sdc capture.sdc \
+  serdes_phy.lef serdes_phy_slow.lib serdes_phy_typ.lib serdes_phy_fast.lib serdes_phy.gds \
+  spfi_chip_pads.csv spfi_chip_interface_slow.rpt spfi_chip_interface_fast.rpt spfi_chip_interface.rst
+
 views: $(RESULT_DIR)/7_eco.gds
+	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
+ifeq ($(VIEW_SIGNOFF_RUN),)
 	$(ECO_EXTRACT) -D stage=7_eco --out $(VIEW_EXTRACTION) > $(VIEW_EXTRACTION).log
+endif
+	cmp $(VIEW_EXTRACTION)/layout/final.odb $(RESULT_DIR)/7_eco.odb
+
+# PHY views: those whose hashes the ECO stage and its GDS recorded
+	for pair in $(PHY_LEF):7_eco.inputs $(PHY_LIB_SLOW):7_eco.inputs $(PHY_LIB_TYP):7_eco.inputs \
+	  $(PHY_LIB_FAST):7_eco.inputs $(PHY_GDS):7_eco.gds.inputs; do \
+	  view=$${pair%:*}; stamp=$(RESULT_DIR)/$${pair##*:}; \
+	  hash=$$(sha256sum < $$view) && grep -q "^$${hash%% *} " $$stamp || \
+	    { echo "views: $$view is not the view that $$stamp records"; exit 1; }; \
+	done
+	cp $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_TYP) $(PHY_LIB_FAST) $(PHY_GDS) $(VIEW_DIR)/
+
 	cp $(RESULT_DIR)/7_eco.gds $(VIEW_DIR)/spfi_chip.gds
 	cp $(RESULT_DIR)/7_eco.v $(VIEW_DIR)/spfi_chip.v
 	cp $(VIEW_EXTRACTION)/parasitics/slow_1p08V_125C.spef $(VIEW_DIR)/spfi_chip_slow.spef
 	cp $(VIEW_EXTRACTION)/parasitics/typ_1p20V_25C.spef $(VIEW_DIR)/spfi_chip_typ.spef
 	cp $(VIEW_EXTRACTION)/parasitics/fast_1p32V_m40C.spef $(VIEW_DIR)/spfi_chip_fast.spef
-	cp $(PROJECT_DIR)/constraints/*.sdc $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_TYP) $(PHY_LIB_FAST) $(PHY_GDS) $(VIEW_DIR)/
+	cp $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \
+	  $(PROJECT_DIR)/constraints/capture.sdc $(VIEW_DIR)/
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) -log $(RESULT_DIR)/views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(OPENROAD) -log $(RESULT_DIR)/views_$$corner.log \
+	    $(FLOW_DIR)/views.tcl || exit 1; \
 	done
+
+# Interface timing. A path that misses is the own check interface-timing's to
+# judge, so only a report that is missing, cut short or holds a pin without a
+# path stops the views here.
+	for corner in slow fast; do \
+	  CHECK_DB=$(RESULT_DIR)/7_eco.odb CORNER=$$corner SPEF_FILE=$(VIEW_DIR)/spfi_chip_$$corner.spef \
+	  REPORT=$(VIEW_DIR)/spfi_chip_interface_$$corner.rpt $(OPENROAD) -log $(RESULT_DIR)/views_interface_$$corner.log \
+	    $(PROJECT_DIR)/scripts/interface_timing.tcl || echo "views: interface timing at $$corner has misses"; \
+	done
+	python3 $(PROJECT_DIR)/scripts/interface_excerpt.py $(VIEW_DIR)/spfi_chip_interface_slow.rpt \
+	  $(VIEW_DIR)/spfi_chip_interface_fast.rpt --out $(VIEW_DIR)/spfi_chip_interface.rst
+
+	$(OPENROAD) -log $(RESULT_DIR)/views_pad_list.log -python $(PROJECT_DIR)/scripts/pad_list.py \
+	  $(RESULT_DIR)/7_eco.odb --csv $(VIEW_DIR)/spfi_chip_pads.csv
+
+	for view in $(HANDOFF_VIEWS); do \
+	  test -s $(VIEW_DIR)/$$view || { echo "views: $(VIEW_DIR)/$$view was not written"; exit 1; }; \
+	done
+	ls -l $(VIEW_DIR)
 
 check: $(RESULT_DIR)/3_place.odb
 	$(OPENROAD) -log $(RESULT_DIR)/check_floorplan.log $(PROJECT_DIR)/scripts/check_floorplan.tcl
