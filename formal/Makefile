@@ -65,3 +65,24 @@ $(LANE_REFUTED): | $(BUILD)
 	timeout 1800 $(SBY) -d $(BUILD)/$@ lane_rate.sby $(@:lane_%=%) > $(BUILD)/$@.log 2>&1; \
 	grep -q 'DONE (FAIL' $(BUILD)/$@.log || { tail -n 20 $(BUILD)/$@.log; exit 1; }
 	grep 'failed assertion' $(BUILD)/$@.log
+
+# FCT take latency with dll_tx driving the real lane_tx and both clocks
+# running (take_lane.sby), each task capped at 40 minutes. Kept out of all
+# until the bound is proved. The realign tasks start from the lanes realigning
+# with seven words in the FIFO, and waits of 16, 18 and 19 cycles reached there
+# must keep failing, with a trace in $(BUILD)/NAME/engine_0.
+LANE_TAKE_PROOFS := take_lane_kind24
+LANE_TAKE_REFUTED := take_lane_realign16 take_lane_realign18 take_lane_realign19
+
+.PHONY: take_lane $(LANE_TAKE_PROOFS) $(LANE_TAKE_REFUTED)
+
+take_lane: $(LANE_TAKE_REFUTED) $(LANE_TAKE_PROOFS)
+
+$(LANE_TAKE_PROOFS): | $(BUILD)
+	timeout 2400 $(SBY) -d $(BUILD)/$@ take_lane.sby $(@:take_lane_%=%) > $(BUILD)/$@.log 2>&1 || { tail -n 20 $(BUILD)/$@.log; exit 1; }
+	grep 'DONE (PASS' $(BUILD)/$@.log
+
+$(LANE_TAKE_REFUTED): | $(BUILD)
+	timeout 2400 $(SBY) -d $(BUILD)/$@ take_lane.sby $(@:take_lane_%=%) > $(BUILD)/$@.log 2>&1; \
+	grep -q 'DONE (FAIL' $(BUILD)/$@.log || { tail -n 20 $(BUILD)/$@.log; exit 1; }
+	grep 'failed assertion' $(BUILD)/$@.log
