@@ -245,7 +245,9 @@ Faults found later
        assumes are now proved on ``lane_tx`` and ``lane_rx``. Under them waits
        of 23 cycles with NACKs and 16 without are reached, so the FCT proofs
        were moved from takes within 16 cycles to takes within 32, with
-       invariants that allow two due VCs. No upper bound on the take is proved
+       invariants that allow two due VCs. With the real ``lane_tx`` in place of
+       its rate, waits of 19 cycles are reached and a take within 24 is
+       undecided after 40 minutes. No upper bound on the take is proved
        (specification, dll_tx pipeline). The RTL is frozen and meets the link's
        requirement in every bench run, so nothing was changed. The
        counterexample needs the takes in step with the scan, which the far-end

@@ -78,10 +78,16 @@ synthesis.
        antenna rounds, filler, then the GDS as above; sign-off and the
        project's checks read this database
    * - ``views``
-     - views.tcl
-     - views/
-     - hand-off GDS, chip LEF, a Liberty model per corner, netlist, SPEF and
-       the SDC of every mode
+     - views.tcl, scripts/interface_timing.tcl, scripts/interface_excerpt.py,
+       scripts/pad_list.py
+     - views/ (``VIEW_DIR``)
+     - the 21 hand-off views: GDS, chip LEF, a Liberty model per corner (each
+       in a session of its own), netlist, SPEF at three corners, the SDC of
+       every mode, the PHY's views checked against the hashes that the ECO
+       stage recorded, the interface timing reports and their excerpt, and
+       the pad list. The parasitics are sign-off's extraction of 7_eco.odb,
+       run here or taken from a whole sign-off run (``VIEW_SIGNOFF_RUN``)
+       whose copy of the database must equal 7_eco.odb
    * - ``check``
      - scripts/check_floorplan.tcl
      - check_floorplan.log
@@ -92,8 +98,8 @@ synthesis.
 synthesis. OpenROAD runs on ``THREADS`` threads (default 6), pinned with taskset
 to the CPUs in ``CPUS`` (default 0-5), so that a run repeats exactly at a fixed
 thread count. ``make signoff`` at the top rebuilds from a clean result folder to
-the hand-off views and runs the sign-off command, then each script listed in
-``SIGNOFF_SCRIPTS``.
+the hand-off views and runs the sign-off command, then the own checks of
+scripts/checks.mk.
 
 Die and core
 ------------

@@ -505,6 +505,12 @@ flight.
    * - upper bound on the wait
      - none proved
      - abc pdr undecided after 30 minutes on a take within 32 with NACKs
+   * - wait of an FCT, with the real ``lane_tx`` in place of its rate
+     - 19 cycles reached after a realignment with seven words in the FIFO
+     - takes within 16, 18 and 19 refuted (``make -C formal take_lane``).
+       No wait of 20 found to step 53 of the two-clock model (about 26 core
+       cycles). A take within 24 from reset is undecided after 40 minutes of
+       k-induction at depth 66
 
 In the traces the lanes come up at once and ACK or NACK requests land on
 every cycle in which ``lane_tx`` is ready. Under the rates the take needs at
@@ -512,6 +518,20 @@ least 17 cycles with no NACK and 24 with NACKs, so a take within 16 does not
 follow, and the FCT proofs are run for takes within 32. No upper bound is
 proved, so the FCT bounds above hold only while the take stays within 32
 cycles.
+
+The rates look at windows of 20 cycles, so the ready cycles they allow can
+fall further behind the PHY reads from one window to the next. The
+``take_lane`` proof therefore drives the real ``lane_tx``, FIFO and clock
+gates from ``dll_tx``, with ``dll_rx`` in front, under both clocks. It leaves
+``dll_rx``'s CRC-16, its two sequence compares, the frame-queue count, the FCT
+source's ready and the handshake's acceptance free, which can only add
+behaviour. The longest wait found there is 19 cycles. The lanes realign with
+seven words in the FIFO and the first read takes six cycles to reach the core
+half. The word loaded before the loss was an FCT, so the first ready cycle
+goes to a queued frame word, and the next six ready cycles, every other
+cycle, go to ACKs and NACKs. The two-clock model needs about two solver steps
+for each core cycle, and a take within 24 needs a depth of 66, where
+k-induction did not finish in 40 minutes.
 
 These assumptions are not proved:
 
@@ -959,9 +979,18 @@ at the worst nodes, and 0.66% and 0.62% at the PHY's pins. The sixth pass read
 The IR analysis is fed only from the bond pads of the four VDD/VSS pad pairs.
 The pad ring between them and the core ring is in the analysis as the pad
 cells' own supply bands on Metal3 to TopMetal1, so the south pads sit about
-6.6 mV below VDD. The west and east VDD pads have no strap of their own from
-the core ring. They reach it through the pad ring and their neighbours'
-straps, which the figures above include.
+6.6 mV below VDD. Up to the sixth pass the west and east VDD pads had no
+stub of their own from the core ring and reached it through the pad ring and
+their neighbours' stubs. Since the seventh pass every core supply pad has a
+stub of its own net, which the floorplan check requires.
+
+The figures above used OpenSTA's default activity. Since the seventh pass the
+analysis runs at the activity of the ``workload`` test's throughput window
+from the gate-level simulation of the final netlist, the same activity as the
+power estimate (110.6 mW from Liberty, of which 48.9 mW on VDD, plus 25 mW for
+the PHY). The seventh pass reads 1.14% on VDD and 0.85% on VSS at the worst
+nodes, both in the middle of the south edge, which has no core supply pad, and
+0.39% and 0.36% at the PHY's pins.
 
 Sizes and margins
 -----------------

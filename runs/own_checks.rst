@@ -23,10 +23,18 @@ and on any input that it cannot read.
      - the RTL of design.json
      - no control output is unknown from the release of a 100 ns ``rst_n`` on
    * - ``gate-sim``
-     - gate_sim.py
+     - gate_sim.py, power_window.sv
      - ``CHECK_DB``, the bench of design.json
      - every run of the testbench ends on ``BENCH PASS`` on the database's
-       netlist, from three random start states and from all ones
+       netlist, from three random start states and from all ones, and one more
+       ``workload`` run writes the activity of its throughput window
+       (``ACTIVITY``) with the bench's own word counts
+   * - ``power-estimate``
+     - power_estimate.py, power_estimate.tcl, workload_activity.py
+     - ``CHECK_DB``, ``SPEF_DIR``, ``ACTIVITY``
+     - the activity covers the recorded window of the same database, and at
+       least 95% of the pins take their activity from it; prints power by group
+       and supply
    * - ``utilization``
      - check_utilization.py
      - ``CHECK_DB``, ``SIGNOFF_DIR``
@@ -39,8 +47,10 @@ and on any input that it cannot read.
        pins, and VDDA and VSSA joined only to the PHY and their own pads
    * - ``phy-ir``
      - phy_ir.tcl, check_phy_ir.py
-     - ``CHECK_DB``, ``SPEF_DIR``
-     - static drop at the PHY's VDD and VSS pins is at most 1.5% each
+     - ``CHECK_DB``, ``SPEF_DIR``, ``ACTIVITY``
+     - at the workload's activity (at least 95% annotated), static drop is at
+       most 3% at the worst node of each rail and 1.5% at the PHY's VDD and VSS
+       pins
    * - ``floorplan-final``
      - check_floorplan.tcl
      - ``CHECK_DB``
@@ -468,8 +478,8 @@ it.
 Not checked yet
 ---------------
 
-* The PHY IR check uses OpenSTA's default activity, not the bench's workload,
-  and an estimate of the PHY's own power (doc/integration.rst).
+* The IR check uses an estimate of the PHY's own power (doc/integration.rst).
+  Its activity is the workload's window since the seventh pass.
 * Inside the pad cells, which are LEF abstracts, the IR analysis joins the
   supply bands and the bond pad through its own 1 mohm links. Bond wires and
   the package are left out. The pads' whole Liberty power (44.8 mW of 180 mW)
@@ -478,3 +488,42 @@ Not checked yet
 * The four-state check runs the RTL only, with a stand-in PHY and constant host
   inputs. The scan check holds the SRAMs' read data at zero, which shifting does
   not select.
+
+Power and IR at the workload
+----------------------------
+
+The gate-level simulation dumps the ``workload`` test's throughput window as
+VCD under a top (scripts/power_window.sv) that instantiates the testbench
+unchanged. The testbench prints no time for its window, so the top repeats its
+delays (40 us from 15 us after the packets are queued) and gate_sim.py fails
+the run unless the words counted there equal the bench's own line. A record
+beside the VCD names the window and the database's sha256. Verilator's SAIF
+counted from time 0 whatever ``$dumpoff`` said, so VCD is used. OpenSTA's
+``read_vcd`` stopped on the real-valued variables of the bench
+(``Error: power_estimate.tcl, 35 stoll``), which gate_sim.py strips. The power
+estimate splits the pads' internal power between VDD and IOVDD by the
+Liberty's ``related_pg_pin``, in a second OpenROAD session with a run-time copy
+of the kit's pad Liberty. On the sixth pass's database the estimate read 110.63
+mW at 99.51% annotated, and the IR check 1.14% on VDD, 0.85% on VSS and 0.40%
+and 0.36% at the PHY's pins. The seventh pass's figures are in runs/pass7.rst.
+
+Each check failed as it should on a bad input (files in a scratch folder)::
+
+  power_estimate: FAIL: .../bad/none/workload.vcd does not exist (the gate-sim check writes it)
+  phy_ir: FAIL: .../bad/none/workload.vcd does not exist
+  power_estimate: FAIL: .../truncated/workload.vcd ends within a line, so it is cut short
+  power_estimate: FAIL: .../cutline/workload.vcd covers 32458.800 to 42932.601 ns, the window is 32458.800 to 72458.800 ns
+  power_estimate: FAIL: workload.vcd was written from .../7_eco.odb, not from .../6_final.odb
+  power_estimate: FAIL: 13.67% of the pins take their activity from the simulation, at least 95% needed
+  phy_ir: FAIL: 13.67% of the pins take their activity from the simulation, at least 95% needed
+
+The last two ran on a VCD with every ``u_core`` scope removed. In that run the
+drop at the default activity on the unannotated core read 3.52% and 4.26%,
+which is why the check never falls back to it. The activity run's own verdict
+was seen to fail (``no line ACTIVITY WINDOW, workload:, FIGURE``) by calling it
+on the ``ack_latency`` test directly, not through the make target. A broken
+netlist was not run through the whole ``gate-sim`` target for this.
+
+The floorplan check's ``supply pad stubs`` row failed on the sixth pass's power
+grid (``6 of 8 core supply pads with a stub of their own net from the ring,
+none at u_pad_vdd_e0, u_pad_vdd_w``) and passes on the seventh.

@@ -318,3 +318,21 @@ six-thread runs of the same inputs.
      - not run
      - not run
      - not run
+   * - pass7 (twelve threads from the power grid; own checks on CPUs 8 to 13)
+     - flow of 01dc310 on the RTL of 865418c, from est6's synthesis, floorplan and scan
+     - GDS, views and own checks
+     - met in every mode and corner (sign-off)
+     - not recorded
+     - met in every mode and corner (sign-off)
+     - none at global route
+     - AFil.g2 5 windows (sign-off)
+     - 2,655,027 with macros (final stage)
+   * - signoff_pass7 (whole sign-off ``-j 12``)
+     - sign-off of a2e01e9 on the seventh pass's databases
+     - whole sign-off run, extra DRC rules left out
+     - met in every mode and corner (sign-off, setup slack 0.058)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.028)
+     - none at global route
+     - AFil.g2 5 windows (Pad.fR at the kit's pads noted, not counted)
+     - 997,563 (sign-off's cell area)

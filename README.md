@@ -7,36 +7,28 @@ layer that frames, acknowledges and retries from a ninth SRAM, a lane layer with
 8b/10b coding and deskew, and an SPI register bank, all around a black-box SerDes
 PHY in the north-east corner. The chip is one flat level, `spfi_chip`.
 
-![Placement at nine VCs](doc/images/placed_outline_vc9.png)
+![Routed layout of the seventh pass](doc/images/routed_pass7.png)
 
-The sixth pass's routed layout (Metal5 and the top metals over the cells, with
-the ring's stubs to every pad) is in doc/images/routed_pass6.png. The picture
-above is CI's placement of commit
-a1bbf6c at nine VCs on the frozen
-4360 x 2132 um outline (run `outline_vc9`): the host band along the south
-pads, the logic between the two SRAM rows, and the PHY in the north-east corner
-with its keep-out.
+The seventh pass's routed layout: Metal5 and the top metals over the cells,
+the SRAM rows north and south of the logic, the host band along the south
+pads, and the PHY's outline with its keep-out in the north-east corner. Every
+core supply pad joins the core ring by a stub of its own net.
 
 ## State
 
-The design has been through six passes to GDS, the last four on the frozen
+The design has been through seven passes to GDS, the last five on the frozen
 RTL and outline, each with a whole sign-off run. It is **not signed off**.
-The sixth pass (runs/pass6.rst) ran the flow of commit b4612f9. Commit
-7b3fa4d leaves the kit's extra DRC rules out, as a release of this size does,
-and its whole `signoff run --record` on the sixth pass's databases
-(runs/signoff_pass6.rst, run `signoff_pass6`) ended SIGNOFF OPEN with every
-miss on signoff/pending. Sign-off figures below and runs/signoff.csv come
-from that run, and `make signoff` from a clean checkout of 7b3fa4d
-(runs/make_signoff_7b3fa4d.rst) gave them again on a rebuild that matches the
-sixth pass to the bit. The own checks' figures come from the sixth pass and
-that rebuild alike, and the IR check gave them again at commit bbc9cf6, which
-checks its sources first (runs/own_checks.rst). The FCT proofs'
-figures come from commit 78eceb6 and the probe's from beb9def, and
-placement's from the run `est6` of the place stage as CI runs it. Since
-b4612f9 nothing in the RTL, constraints or views has changed, and in the flow
-only the rip-up rounds of the placement's congestion estimate, which runs after
-the placed database is written. The placement repeats the sixth pass's to the
-bit (runs/place_estimate.rst).
+The seventh pass (runs/pass7.rst) ran the flow of commit 01dc310. Since the sixth
+pass the flow has changed in the power grid's stubs to the west and east VDD
+pads and in the rip-up rounds of the placement's congestion estimate, which
+runs after the placed database is written. Its
+whole `signoff run --record` from a clean clone of commit a2e01e9 (run
+`signoff_pass7`) ended SIGNOFF OPEN, with every miss on signoff/pending.
+Sign-off figures below and runs/signoff.csv come from that run, and the own
+checks' figures from the same databases and extraction (run `pass7`). The
+FCT proofs' figures come from commits 78eceb6 and a2e01e9, the mutant and
+coverage figures from the sign-off run, and placement's from the run `est6`
+of the place stage as CI runs it, which the seventh pass repeats to the bit.
 
 **RTL freeze** is declared at commit 865418c, which sets `VC_COUNT` to 9.
 From there on an RTL change needs a reason from a report, a review or a
@@ -45,28 +37,32 @@ nine VCs (1,003,126 um2, run `outline_vc9`) plus the growth that detailed
 routing and the ECO gave in the second pass (2,668 um2) is 1,005,794 um2, and
 with the SRAMs and the PHY (1,663,051 um2) at 52% the core needs 375 rows of
 3.78 um on its 3629.28 um width. The die is 4360 um wide, set by the south pad
-row, and 2132 um high (doc/spec.rst, Floorplan).
+row, and 2132 um high (doc/spec.rst, Floorplan). Its 9,295,520 um2 meet the
+specification's outline goal exactly.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| sustained payload | at most 256 core cycles per 100 words | 243 | bench `workload`, `signoff_pass6` |
-| ACK latency | at most 30 core cycles | 17 | bench `ack_latency`, `signoff_pass6` |
-| bench runs | every run passes, 40 s together | 12 of 12 pass; 36.3 s together with three jobs | `signoff run --only lock,design,bench -j 3` on 5d428da (tb/README.rst, Run time) |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff run --only lock,design,bench,mutants` on 5d428da |
-| coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `signoff run --only lock,design,bench,coverage` on 5d428da |
-| FCT of each VC resent | at least every 1024 core cycles | at most 577 apart, proved for takes within 32 cycles, a take that is not proved (waits of 23 cycles reached) | `make formal`, `make -C formal take` (doc/spec.rst, dll_tx pipeline) |
-| synthesized cells | about 31,000 planned, 62,000 ceiling | 30,962 at nine VCs (8: 28,247, 10: 32,323, 11: 34,065) | `make -C flow synth` |
-| global-route overflow | none | none at placement's estimate and at global route | `est6` (runs/place_estimate.rst), `pass6` |
-| routed timing, every mode and corner | setup and hold met | met (slack 63 of 63, setup 0.101 ns, hold 0.050 ns, sign-off's extraction) | `signoff_pass6` |
-| clock port skew | at most 0.5 ns, 1.2 ns in test modes | met (clocks 21 of 21) | `signoff_pass6` |
-| slew, capacitance, fanout | the kit's and the specification's limits | met (electrical 28 of 28) | `signoff_pass6` |
-| utilization (cells, SRAMs and PHY over the core) | 52% | 51.72% | `pass6` (own check, with sign-off's placement figure) |
-| scan chains | eight | eight of 1022 flops, shift simulated through every chain | `pass6` |
-| static IR drop (own check, default activity) | at most 3% per rail, 1.5% at the PHY | VDD 1.80%, VSS 2.60%; PHY pins 0.66% and 0.62% | `pass6` |
-| interface timing, PHY and host paths | met at slow and fast | 231 paths met at both | `pass6` |
-| DRC | clean | AFil.g2 in 5 windows over the PHY's abstract; every other main-deck and density rule clean (the tool notes the kit pads' Pad.fR markers and does not count them); extra rules left out | `signoff_pass6` |
-| LVS | clean | clean (27 of 27) | `signoff_pass6` |
-| gate-level simulation of the final netlist (own check, sign-off's cannot build) | every bench run passes | 48 of 48 (12 runs from four start states), figures 243 and 17 as in RTL | `gate-sim` on the sixth pass's ECO database at b047202 (runs/own_checks.rst) |
+| sustained payload | at most 256 core cycles per 100 words | 243 | bench `workload`, `signoff_pass7` |
+| ACK latency | at most 30 core cycles | 17 | bench `ack_latency`, `signoff_pass7` |
+| bench runs | every run passes, 40 s together | 12 of 12 pass; 27.5 s of simulation together | `signoff_pass7` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff_pass7` |
+| coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `signoff_pass7` |
+| FCT of each VC resent | at least every 1024 core cycles | at most 577 apart, proved for takes within 32 cycles, a take that is not proved (waits of 19 cycles reached with the real `lane_tx`) | `make formal`, `make -C formal take_lane` (doc/spec.rst, dll_tx pipeline) |
+| synthesized cells | about 31,000 planned, 62,000 ceiling | 30,932 at nine VCs | `signoff_pass7` |
+| die area | at most 9,295,520 um2 | 9,295,520 um2 (4360 x 2132 um) | `signoff_pass7` |
+| global-route overflow | none | none at placement's estimate and at global route | `est6` (runs/place_estimate.rst), `pass7` |
+| routed timing, every mode and corner | setup and hold met | met (slack 63 of 63, setup 0.058 ns, hold 0.028 ns, sign-off's extraction) | `signoff_pass7` |
+| clock port skew | at most 0.5 ns, 1.2 ns in test modes | met (clocks 21 of 21) | `signoff_pass7` |
+| slew, capacitance, fanout | the kit's and the specification's limits | met (electrical 28 of 28) | `signoff_pass7` |
+| utilization (cells, SRAMs and PHY over the core) | 52% | 51.72% | `pass7` (own check, with sign-off's placement figure) |
+| scan chains | eight | eight of 1022 flops, shift simulated through every chain | `pass7` |
+| power at the workload (own estimate, sign-off's cannot build) | no limit | 110.6 mW from Liberty (VDD 48.9, IOVDD 61.7) plus 25 mW estimated for the PHY, 99.49% of pins annotated | `pass7` (runs/pass7.rst, Power) |
+| static IR drop at the workload (own check, sign-off's cannot build) | at most 3% per rail, 1.5% at the PHY | VDD 1.14%, VSS 0.85%; PHY pins 0.39% and 0.36% | `pass7` |
+| interface timing, PHY and host paths | met at slow and fast | 231 paths met at both (runs/interface_timing.rst) | `pass7` |
+| DRC | clean | AFil.g2 in 5 windows over the PHY's abstract; every other main-deck and density rule clean (the tool notes the kit pads' Pad.fR markers and does not count them); extra rules left out | `signoff_pass7` |
+| LVS | clean | clean (27 of 27) | `signoff_pass7` |
+| gate-level simulation of the final netlist (own check, sign-off's cannot build) | every bench run passes | 48 of 48 (12 runs from four start states), figures 243 and 17 as in RTL | `pass7` |
+| pad list | the specification's pad budget | 86 pads in their groups, south row in the replaced part's order (doc/pad_list.rst) | `pass7` |
 
 Closed: the specification, interface, design review, flow and integration
 documents, the Murphi models (`make model`) and every counterexample as a
@@ -74,61 +70,77 @@ directed bench case, the Python reference model, every RTL unit at full size,
 `VC_COUNT` at the setting nearest 31,000 cells, the PHY views, the SDCs of the
 three modes, the flow from synthesis through placement, clock trees, global and
 detailed routing, an ECO stage on sign-off's own extraction, fill, seal ring,
-GDS and hand-off views, `signoff --early` on the placed database, the
+GDS and the 21 hand-off views (`make views`, with the pad list and the
+interface timing report), `signoff --early` on the placed database, the
 project's own checks (scripts/checks.mk: scan shift, four-state reset,
-gate-level simulation of the final netlist, utilization, keep-outs, IR at the
-PHY, floorplan, interface timing), each seen
-to fail once on a bad input (runs/own_checks.rst), and `make signoff`, which
-rebuilt the sixth pass to the bit from a clean checkout of 7b3fa4d in 3 hours
-33 minutes at twelve threads and ran the whole sign-off and every own check
-on it (runs/make_signoff_7b3fa4d.rst). On the
-sixth pass's layout setup, hold, clock skew, slew and capacitance, crossings,
-the `rtl` comparison, LVS and every own check pass, and drc now has a
-verdict. Every bench run passes, within 40 s
-together since commit 4312f11, coverage and mutants meet their bars and run in
-CI, and RTL freeze and the outline are declared. Design review item F6 has its
-bench case (a one-word drain on every VC in `credits`), which passes, and
-proofs of the FCT scheduler's bounds (`make formal`), which show that the
-link's 1024-cycle resend requirement is met while the output register takes an
-FCT within 32 cycles. The lane rates on which the take rests are proved on
-`lane_tx` and `lane_rx` (`make -C formal take`, lane targets).
+gate-level simulation of the final netlist, power at the workload,
+utilization, keep-outs, IR at the workload, floorplan, interface timing), each
+seen to fail once on a bad input (runs/own_checks.rst, runs/pass7.rst), and
+`make signoff`, which rebuilt the sixth pass to the bit from a clean checkout
+of 7b3fa4d in 3 hours 33 minutes at twelve threads
+(runs/make_signoff_7b3fa4d.rst). On the seventh pass's layout setup, hold,
+clock skew, slew and capacitance, crossings, the `rtl` comparison, LVS, the
+outline goal and every own check pass. Every core supply pad joins the core
+ring by its own stub. Every bench run passes within 40 s together, coverage
+and mutants meet their bars and run in CI, and RTL freeze and the outline are
+declared. Design review item F6 has its bench case (a one-word drain on every
+VC in `credits`), which passes, and proofs of the FCT scheduler's bounds (`make
+formal`), which show that the link's 1024-cycle resend requirement is met
+while the output register takes an FCT within 32 cycles.
 
 Open (the sign-off checks among them are listed in signoff/pending with their figures):
 - DRC: the project's fill leaves Activ under 25% in five 800 um windows over
   the PHY's abstract, which draws no Activ, so only the PHY's own layout can
-  fill them. Every other main-deck and density rule passes. The kit's extra
-  rules are left out, as at a release of this size. Five of their six parts
-  ran clean in the sixth pass, and the sixth part never finished (stopped
-  after 2 hours 40 minutes).
+  fill them (the integration notes give the Activ that its area must bring in
+  each window, at most 20.8%). Every other main-deck and density rule passes.
+  The kit's extra rules are left out, as at a release of this size.
 - Three findings are the tool's (rows starting 'tool:'): the bond pad ports
   counted as signal nets above Metal5 (routing), and the flattened model of
   the analog supply pads, which stops power, ir and the final netlist's
-  gatesim. Each was retried with signoff 1.6d in the fifth and sixth
+  gatesim. Each was retried with signoff 1.6d in the fifth, sixth and seventh
   passes, in the run of 7b3fa4d and once more alone (runs/tool_retry.rst).
-  The IR check at the PHY runs its own analysis in place of ir, and the own
-  gate-level simulation runs all twelve bench runs on the final netlist, from
-  four start states each, in place of gatesim's final netlist. Nothing stands
-  in for the power figure.
+  Own checks stand in for each: the floorplan check's signal layers, the power
+  estimate and the IR check at the workload's activity from the gate-level
+  simulation, and that simulation of all twelve bench runs on the final
+  netlist.
 - Design review item F6: the specification's former bound of 8 x `VC_COUNT`
   (72) core cycles from a count change to its FCT does not hold. Its proof
   fails at 73 cycles when the FCT register's takes fall into step with the
   scan. The proved bound is 609 cycles, for takes of the FCT word within 32
-  cycles, and that take is not proved. With the proved lane rates, a proof on
-  the data link layer (`make -C formal take`, which fails as a whole) reaches
-  waits of 16 cycles with no NACK and 23 with NACKs, and abc pdr leaves the
-  take within 32 undecided after 30 minutes. The rates are looser than the
-  lane FIFO, so the chip may never wait that long. The bench runs measured at
-  most 6 cycles. The bench's own check still holds FCTs to the 72 cycles,
-  which its traffic meets (tb/README.rst, Limits of the testbench).
+  cycles, and that take is not proved. With the lanes as proved rates, a proof
+  on the data link layer (`make -C formal take`, which fails as a whole)
+  reaches waits of 23 cycles with NACKs. With the real `lane_tx`, its FIFO and
+  both clocks (`make -C formal take_lane`, outside `make formal`), waits of
+  16, 18 and 19 cycles after a realignment are reached, no wait of 20 was
+  found, and a take within 24 is undecided after 40 minutes of k-induction.
+  The bench runs measured at most 6 cycles. The bench's own check still holds
+  FCTs to the 72 cycles, which its traffic meets (tb/README.rst, Limits of the
+  testbench).
 - Mutant survivors that no pin shows (tb/README.rst): the dll_tx output
-  register's load and the clock gates' test-enable reset term. The link reset
-  write in the cycle the handshake completes, a survivor before, is now placed
-  by the `spi` run and caught.
-- The west and east VDD pads have no strap of their own from the core ring
-  and feed it through the pad ring and their neighbours' straps. The own IR
-  check, which is fed from the four VDD/VSS pad pairs' bond pads with the pad
-  ring in between, includes that path and passes (runs/own_checks.rst,
-  Sources of the IR check). It uses OpenSTA's default activity.
+  register's load, which changes only the order or the PHY cycle of the first
+  words after the lanes align, and the clock gates' test-enable reset term,
+  which the mutant check's all-ones start hides (it fails ten of the twelve
+  runs from a start of zeros).
+- The IR check counts each pad's whole internal power on VDD and VSS, part of
+  which the pads draw from IOVDD, so its figures are somewhat pessimistic. The
+  PHY's 25 mW is our estimate, and the analysis must be run again with the PHY
+  team's figure.
+- Release 1.0 is not made yet: `make signoff` from a clean checkout of the
+  release commit, with build/ empty, has not been run on the seventh pass's
+  flow (see Release 1.0 below).
+
+## Release 1.0
+
+No release has been made. The candidate is the seventh pass: its flow is that
+of commit 01dc310, and later commits change no input of a flow stage. What a
+release needs beyond what is above is a run of `make signoff` from a clean
+checkout of the release commit with build/ empty, about 4 hours at twelve
+threads, whose figures must match this README. Until then nothing here is a
+release. The chip would not be signed off at the release either, since the
+sign-off verdict stays OPEN on the rows of signoff/pending: the AFil.g2 windows
+over the PHY's abstract, which only the PHY's layout can fill, and the tool's
+rows on routing, power, ir and the final gatesim, for each of which an own
+check stands in and passes.
 
 ## Tools
 
@@ -145,10 +157,11 @@ in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make formal` | the FCT scheduler's timing proofs with SymbiYosys, about eight minutes (outside CI) |
 | `make -C formal take` | the FCT take latency on the data link layer and the lane rates it assumes, which still fails (outside CI) |
+| `make -C formal take_lane` | the FCT take latency with the real `lane_tx` and both clocks: the refuted waits and the undecided bound of 24, which fails on its 40-minute time-out (outside CI) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make -C flow synth floorplan scan pdn place cts grt route final gds` | one flow stage each, into build/flow |
 | `make -C flow check` | the floorplan and scan check on the placed database |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of the ECO database, doc/integration.rst |
+| `make views` | the 21 hand-off views of the ECO database into build/flow/views: GDS, LEF, Liberty and SPEF at three corners, netlist, the three SDCs, the PHY's views, the pad list and the interface timing report (doc/integration.rst) |
 | `make signoff` | from a clean build: the flow to GDS and the views, the whole sign-off, then the own checks |
 | `make own-checks` | the project's own checks on build/flow and build/signoff |
 | `signoff run signoff/spfi_chip.toml` | the whole sign-off |
