@@ -80,7 +80,7 @@ synthesis.
    * - ``views``
      - views.tcl, scripts/interface_timing.tcl, scripts/interface_excerpt.py,
        scripts/pad_list.py
-     - views/ (``VIEW_DIR``)
+     - build/views (``VIEW_DIR``)
      - the 21 hand-off views: GDS, chip LEF, a Liberty model per corner (each
        in a session of its own), netlist, SPEF at three corners, the SDC of
        every mode, the PHY's views checked against the hashes that the ECO

@@ -14,8 +14,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the ECO stage's database (``7_eco.odb``)
-into ``build/flow/views``. The parasitics are sign-off's own extraction of that
-database, the one its timing check reads, and each Liberty model is written in
+into ``build/views``, beside the PHY abstract that the flow builds there. The
+parasitics are sign-off's own extraction of that database, the one its timing
+check reads, and each Liberty model is written in
 an OpenROAD session that holds only its own corner. The target fails when a
 view cannot be written or an input is missing. It also fails when the PHY's
 views differ from the ones that the ECO stage and its GDS were built with. The

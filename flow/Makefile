@@ -151,7 +151,10 @@ $(RESULT_DIR)/7_eco.gds: $(RESULT_DIR)/7_eco.gds.inputs
 # extraction once more on it. VIEW_SIGNOFF_RUN may name the folder of a whole
 # sign-off run of the same database instead, and its parasitics are then taken
 # as they are. Either way sign-off's copy of the database must equal 7_eco.odb.
-VIEW_DIR ?= $(RESULT_DIR)/views
+# The views share build/views with the PHY's abstract, which the flow builds
+# there and the views hand over as it is, so only the other views are removed
+# before a run.
+VIEW_DIR ?= $(PROJECT_DIR)/build/views
 VIEW_SIGNOFF_RUN ?=
 VIEW_EXTRACTION := $(or $(VIEW_SIGNOFF_RUN),$(RESULT_DIR)/7_eco_views_extraction)
 HANDOFF_VIEWS := spfi_chip.gds spfi_chip.lef spfi_chip.v \
@@ -162,8 +165,8 @@ HANDOFF_VIEWS := spfi_chip.gds spfi_chip.lef spfi_chip.v \
   spfi_chip_pads.csv spfi_chip_interface_slow.rpt spfi_chip_interface_fast.rpt spfi_chip_interface.rst
 
 views: $(RESULT_DIR)/7_eco.gds
-	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
+	rm -f $(addprefix $(VIEW_DIR)/,$(filter-out $(notdir $(PHY_GDS)),$(HANDOFF_VIEWS)))
 ifeq ($(VIEW_SIGNOFF_RUN),)
 	$(ECO_EXTRACT) -D stage=7_eco --out $(VIEW_EXTRACTION) > $(VIEW_EXTRACTION).log
 endif
@@ -176,7 +179,8 @@ endif
 	  hash=$$(sha256sum < $$view) && grep -q "^$${hash%% *} " $$stamp || \
 	    { echo "views: $$view is not the view that $$stamp records"; exit 1; }; \
 	done
-	cp $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_TYP) $(PHY_LIB_FAST) $(PHY_GDS) $(VIEW_DIR)/
+	cp $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_TYP) $(PHY_LIB_FAST) $(VIEW_DIR)/
+	test $(abspath $(PHY_GDS)) -ef $(VIEW_DIR)/serdes_phy.gds || cp $(PHY_GDS) $(VIEW_DIR)/
 
 	cp $(RESULT_DIR)/7_eco.gds $(VIEW_DIR)/spfi_chip.gds
 	cp $(RESULT_DIR)/7_eco.v $(VIEW_DIR)/spfi_chip.v

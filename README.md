@@ -161,7 +161,7 @@ in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make -C flow synth floorplan scan pdn place cts grt route final gds` | one flow stage each, into build/flow |
 | `make -C flow check` | the floorplan and scan check on the placed database |
-| `make views` | the 21 hand-off views of the ECO database into build/flow/views: GDS, LEF, Liberty and SPEF at three corners, netlist, the three SDCs, the PHY's views, the pad list and the interface timing report (doc/integration.rst) |
+| `make views` | the 21 hand-off views of the ECO database into build/views: GDS, LEF, Liberty and SPEF at three corners, netlist, the three SDCs, the PHY's views, the pad list and the interface timing report (doc/integration.rst) |
 | `make signoff` | from a clean build: the flow to GDS and the views, the whole sign-off, then the own checks |
 | `make own-checks` | the project's own checks on build/flow and build/signoff |
 | `signoff run signoff/spfi_chip.toml` | the whole sign-off |
