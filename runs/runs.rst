@@ -336,3 +336,12 @@ six-thread runs of the same inputs.
      - none at global route
      - AFil.g2 5 windows (Pad.fR at the kit's pads noted, not counted)
      - 997,563 (sign-off's cell area)
+   * - tool_retry7 (``--only routing,power,ir,gatesim -j 3``)
+     - sign-off of 461c3d9 on the seventh pass's databases
+     - tool rows only, the same findings as tool_retry
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

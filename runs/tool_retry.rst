@@ -24,3 +24,26 @@ findings as the whole run of 7b3fa4d:
            fail top_layer: 66 nets above Metal5: clk_core on TopMetal2 at 105.000 377.000 um, ...
 
 ir failed on the same activity bench as power. Each row stays open as it was.
+
+Retried on the seventh pass
+---------------------------
+
+The same command ran again with signoff 1.6d on the seventh pass's result
+folder (flow of 01dc310), on CPUs 12 to 14, 8 minutes 45 seconds (run
+``tool_retry7``, from commit 461c3d9's configuration):
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL spfi_chip (not signed off): 0 passed; open: gatesim, routing, power, ir
+   OPEN  power        0 of 1 items passed, 244 s
+           error run: the bench does not build: %Error: .../activity/flat.sv:60198:16:
+           Wire inputs its own output, creating circular logic (wire x=x)
+   OPEN  ir           0 of 1 items passed, 244 s
+           error run: the bench does not build: ... flat.sv:60198:16 ...
+   OPEN  routing      4 of 5 items passed, 414 s
+           fail top_layer: 66 nets above Metal5: clk_core on TopMetal2 at 105.000 377.000 um, ...
+   OPEN  gatesim      12 of 13 items passed, 522 s
+           error final/build: the bench does not build: ... flat.sv:60198:16 ...
+
+The findings are those of the sixth pass's retry. Each row stays open with its
+own check standing in.
