@@ -117,7 +117,15 @@ proc port_registers {} {
       }
     }
   }
-  return [lsort -unique $flops]
+  # In name order: a handle's text holds its address, which differs from run
+  # to run. Sorted as text, it changed the order in which the two port
+  # branches were built in the clean rebuild of 461c3d9, and with it the
+  # instance numbers and the detailed routes after the tree.
+  set by_name [dict create]
+  foreach flop $flops {
+    dict set by_name [$flop getName] $flop
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 
 # The clock mux behind a flop, back through the tree

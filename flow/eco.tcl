@@ -144,13 +144,33 @@ proc repair_leftover_hold {prefix} {
 # 0.34 pF, so it passed them. A driver over its load limit gets a buffer
 # beside it for all its loads, and a macro input with a slow edge gets one
 # beside the pin.
+#
+# A driver is taken as overloaded from 85% of its limit on. The router can
+# route a net again, and antenna repair can add diodes to it, after the
+# round's last look at it: in the clean rebuild of 461c3d9 the second round's
+# routing took u_rx_buffer's g_pin[2].pin_q[18], 285 fF in its extraction,
+# to 325 fF with two new diodes, over its 300 fF limit.
+set eco_cap_margin 0.15
 proc buffer_overloaded_pins {prefix} {
-  global eco_load_buffer
+  global eco_load_buffer eco_cap_margin
   set inserted 0
+  # Loads in fF, so that the report's two decimals resolve the margin
+  set_cmd_units -capacitance fF
   foreach check {-max_capacitance -max_slew} {
-    tee -variable report -quiet [list report_check_types $check -violators -scenes slow]
+    if {$check eq "-max_capacitance"} {
+      tee -variable report -quiet [list report_check_types $check -max_count 100000 -scenes slow]
+    } else {
+      tee -variable report -quiet [list report_check_types $check -violators -scenes slow]
+    }
     foreach line [split $report \n] {
-      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit value slack]} {
+        continue
+      }
+      if {$check eq "-max_capacitance"} {
+        if {$limit <= 0 || $value <= $limit * (1.0 - $eco_cap_margin)} {
+          continue
+        }
+      } elseif {![string match *(VIOLATED)* $line]} {
         continue
       }
       set pin [sta::find_pin $name]
@@ -172,7 +192,8 @@ proc buffer_overloaded_pins {prefix} {
       }
     }
   }
-  puts "ECO: $inserted buffers at pins over their capacitance or slew limit"
+  set_cmd_units -capacitance pF
+  puts "ECO: $inserted buffers at pins over their slew limit or within [expr {round($eco_cap_margin * 100)}]% of their capacitance limit"
 }
 
 if {$step eq "func"} {
