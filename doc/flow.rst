@@ -97,8 +97,10 @@ synthesis.
 ``make -C flow gds`` runs it to the end. ``VC_COUNT`` (default 9) is passed to
 synthesis. OpenROAD runs on ``THREADS`` threads (default 6), pinned with taskset
 to the CPUs in ``CPUS`` (default 0-5), so that a run repeats exactly at a fixed
-thread count. ``make signoff`` at the top rebuilds from a clean result folder to
-the hand-off views and runs the sign-off command, then the own checks of
+thread count, given that no script orders objects by their addresses (the
+tree stage did until commit b5a3505; see Clock trees and repair).
+``make signoff`` at the top rebuilds from a clean result folder to the
+hand-off views and runs the sign-off command, then the own checks of
 scripts/checks.mk.
 
 Die and core
@@ -319,6 +321,14 @@ input. The mean of a branch is taken over every register below its root,
 through any buffer that repair put between a leaf and its registers. The ECO
 stage aligns both branches again on the extraction.
 
+The registers of the branches are taken in order of their names. Until commit
+b5a3505 they were sorted by the text of their database handles, which holds
+their addresses, so the order in which the two branches were built, and with
+it the numbers in the names of the cells that the stage adds, could change
+from run to run. The clean rebuild of 461c3d9 differed from the seventh pass
+there, with the same cells at the same places, and its detailed routes then
+took another course (runs/make_signoff_461c3d9.rst).
+
 Leaf balancing. The tree builder balances each gated net on its own, and the
 clock gates only as sinks of the net above, so the clk_core registers arrived
 over 1.3 ns. Every leaf whose registers arrive more than 0.2 ns ahead of the
@@ -407,11 +417,18 @@ repair stops with EST-0104, so the extraction is read again after them.
 ``repair_design`` judges a net by its own Steiner estimate, which read
 0.19 pF on the output of the hin port's ``seen_count[1]`` where the
 extraction gave 0.34 pF, so it passes some nets that sign-off fails. After it,
-every driver that the extraction still shows over its capacitance limit at
-the slow corner gets a ``sg13g2_buf_4`` beside it for all its loads, and
+every driver that the extraction shows within 15% of its capacitance limit
+at the slow corner gets a ``sg13g2_buf_4`` beside it for all its loads, and
 every macro input over its slew limit gets one beside the pin. Likewise an
 end that ``repair_timing -hold`` leaves negative gets a delay cell at its own
-pin.
+pin. The margin of 15% is there because the round's own routing and antenna
+repair can route an untouched net again and add diodes to it after the
+round's last look at the extraction. In the clean rebuild of 461c3d9 the
+second round took the output of ``u_rx_buffer``'s ``g_pin[2].pin_q[18]`` from
+about 285 fF to 325 fF with two diodes, over its 300 fF limit, and sign-off's
+``electrical`` failed on it (runs/make_signoff_461c3d9.rst). Until that run
+only pins over the limit were buffered. The margin has been tried on that
+rebuild's second round alone, and not yet in a whole pass.
 
 The legalizer moves only new and resized cells, the others being locked
 around it. New cells inside the host band join its group, but a buffer

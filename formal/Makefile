@@ -86,3 +86,17 @@ $(LANE_TAKE_REFUTED): | $(BUILD)
 	timeout 2400 $(SBY) -d $(BUILD)/$@ take_lane.sby $(@:take_lane_%=%) > $(BUILD)/$@.log 2>&1; \
 	grep -q 'DONE (FAIL' $(BUILD)/$@.log || { tail -n 20 $(BUILD)/$@.log; exit 1; }
 	grep 'failed assertion' $(BUILD)/$@.log
+
+# The same take bounds of 24 and 32 cycles by ABC's PDR in place of
+# k-induction, each capped at 200 minutes (make take_lane_pdr, outside
+# take_lane). Neither was decided in that time on one CPU each: a time-out
+# fails, as an undecided proof must.
+LANE_TAKE_PDR := take_lane_pdr24 take_lane_pdr32
+
+.PHONY: take_lane_pdr $(LANE_TAKE_PDR)
+
+take_lane_pdr: $(LANE_TAKE_PDR)
+
+$(LANE_TAKE_PDR): | $(BUILD)
+	timeout 12000 $(SBY) -d $(BUILD)/$@ take_lane.sby $(@:take_lane_%=%) > $(BUILD)/$@.log 2>&1 || { tail -n 20 $(BUILD)/$@.log; exit 1; }
+	grep 'DONE (PASS' $(BUILD)/$@.log

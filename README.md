@@ -114,6 +114,9 @@ Open (the sign-off checks among them are listed in signoff/pending with their fi
   both clocks (`make -C formal take_lane`, outside `make formal`), waits of
   16, 18 and 19 cycles after a realignment are reached, no wait of 20 was
   found, and a take within 24 is undecided after 40 minutes of k-induction.
+  ABC's PDR left takes within 24 and within 32 undecided after 200 minutes
+  each (`make -C formal take_lane_pdr`, run `take_lane_pdr` on the frozen
+  RTL of 865418c).
   The bench runs measured at most 6 cycles. The bench's own check still holds
   FCTs to the 72 cycles, which its traffic meets (tb/README.rst, Limits of the
   testbench).
@@ -126,9 +129,19 @@ Open (the sign-off checks among them are listed in signoff/pending with their fi
   which the pads draw from IOVDD, so its figures are somewhat pessimistic. The
   PHY's 25 mW is our estimate, and the analysis must be run again with the PHY
   team's figure.
-- Release 1.0 is not made yet: `make signoff` from a clean checkout of the
-  release commit, with build/ empty, has not been run on the seventh pass's
-  flow (see Release 1.0 below).
+- Release 1.0 is not made: the clean rebuild of the candidate 461c3d9 (run
+  `release_461c3d9`, runs/make_signoff_461c3d9.rst) ended SIGNOFF FAIL on
+  `electrical`, and its layout is not the seventh pass's (see Release 1.0
+  below).
+- The flow did not repeat exactly: until commit b5a3505 the tree stage put
+  the host port registers in the order of their handles' addresses, so the
+  instance numbers after the tree, and the detailed routes after them, could
+  change between runs of the same inputs. The ECO's rounds read no
+  extraction after their own routing, which in that rebuild took one net
+  over its capacitance limit. Commit b5a3505 orders the registers by name
+  and buffers every driver from 85% of its capacitance limit. The margin was
+  tried on the rebuild's second ECO round alone; neither change has been
+  through a whole pass and a whole sign-off run.
 
 ## Release 1.0
 
@@ -159,6 +172,7 @@ in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`.
 | `make formal` | the FCT scheduler's timing proofs with SymbiYosys, about eight minutes (outside CI) |
 | `make -C formal take` | the FCT take latency on the data link layer and the lane rates it assumes, which still fails (outside CI) |
 | `make -C formal take_lane` | the FCT take latency with the real `lane_tx` and both clocks: the refuted waits and the undecided bound of 24, which fails on its 40-minute time-out (outside CI) |
+| `make -C formal take_lane_pdr` | the same takes within 24 and 32 cycles by PDR, each undecided and failing on its 200-minute time-out (outside CI) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make -C flow synth floorplan scan pdn place cts grt route final gds` | one flow stage each, into build/flow |
 | `make -C flow check` | the floorplan and scan check on the placed database |
