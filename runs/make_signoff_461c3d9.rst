@@ -124,3 +124,27 @@ the database and the GDS; IR at the workload VDD 1.14%, VSS 0.85%, PHY pins
 0.39% and 0.36%; floorplan check 0 open; interface timing 231 paths met at slow
 and at fast. ``make`` ended with status 2, because the sign-off command failed
 on ``electrical``.
+
+The ECO margin tried on this rebuild
+------------------------------------
+
+Run ``eco_margin_trial``: the ECO's second round alone, with the eco.tcl of
+commit b5a3505 (drivers buffered from 85% of their capacitance limit), on
+this rebuild's first-round database 7_eco_1.odb and the extraction that its
+second round had read, at six threads on CPUs 6 to 11 (the rebuild ran at
+twelve, so the routes are not those that twelve threads would give). The
+round buffered 64 drivers where the rebuild's second round had buffered 1,
+and its own report before routing gave setup 0.11 ns and hold 0.05 ns.
+``signoff run --only electrical,slack`` on the result:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 296 s
+   PASS  slack        63 of 63 items passed, 297 s
+   figures: period_ns=8.333 setup_slack_ns=0.092909 hold_slack_ns=0.00454
+
+The hold slack fell from 0.034 ns to 0.0045 ns at the fast corner in func and
+shift: one of the new buffers (``eco_load_3325886``, sg13g2_buf_4) drives the
+155 fF scan wire from ``u_hout_port``'s ``rd_gray_at_wr[3]`` to the SCD pin of
+``u_rx_buffer``'s ``g_pin[0].pin_q[16]``, faster than the register drove it
+alone. It meets, with little to spare. No other check ran on this database.

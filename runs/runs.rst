@@ -345,3 +345,21 @@ six-thread runs of the same inputs.
      - not run
      - not run
      - not run
+   * - release_461c3d9 (``make signoff``, twelve threads, clean clone)
+     - 461c3d9, flow stage inputs of 01dc310
+     - GDS, views, whole sign-off and own checks
+     - met in every mode and corner (sign-off, setup slack 0.111)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.034)
+     - none at global route
+     - AFil.g2 5 windows; electrical fails on one pin (325.1 fF, limit 300)
+     - 997,550 (sign-off's cell area)
+   * - eco_margin_trial (six threads, ECO round 2 on release_461c3d9's 7_eco_1)
+     - eco.tcl of b5a3505
+     - ECO round, ``--only electrical,slack``
+     - met (setup slack 0.093)
+     - not recorded
+     - met (0.0045, fast corner)
+     - not run
+     - not run
+     - not recorded

@@ -29,6 +29,9 @@ checks' figures from the same databases and extraction (run `pass7`). The
 FCT proofs' figures come from commits 78eceb6 and a2e01e9, the mutant and
 coverage figures from the sign-off run, and placement's from the run `est6`
 of the place stage as CI runs it, which the seventh pass repeats to the bit.
+A clean rebuild of the release candidate 461c3d9 did not repeat the seventh
+pass after placement and failed sign-off on one pin's capacitance (run
+`release_461c3d9`; see Release 1.0).
 
 **RTL freeze** is declared at commit 865418c, which sets `VC_COUNT` to 9.
 From there on an RTL change needs a reason from a report, a review or a
@@ -145,16 +148,28 @@ Open (the sign-off checks among them are listed in signoff/pending with their fi
 
 ## Release 1.0
 
-No release has been made. The candidate is the seventh pass: its flow is that
-of commit 01dc310, and later commits change no input of a flow stage. What a
-release needs beyond what is above is a run of `make signoff` from a clean
-checkout of the release commit with build/ empty, about 4 hours at twelve
-threads, whose figures must match this README. Until then nothing here is a
-release. The chip would not be signed off at the release either, since the
-sign-off verdict stays OPEN on the rows of signoff/pending: the AFil.g2 windows
-over the PHY's abstract, which only the PHY's layout can fill, and the tool's
-rows on routing, power, ir and the final gatesim, for each of which an own
-check stands in and passes.
+No release has been made, and the chip is not signed off.
+
+The candidate was commit 461c3d9: the seventh pass's flow (stage inputs of
+commit 01dc310), with the hand-off views. `make signoff` ran once from a clean
+clone of it with build/ empty (run `release_461c3d9`, 3 hours 8 minutes at
+twelve threads, runs/make_signoff_461c3d9.rst). It ended SIGNOFF FAIL on
+`electrical`: one pin at the slow corner, the output of `u_rx_buffer`'s
+`g_pin[2].pin_q[18]`, 325.1 fF against its limit of 300 fF. The rebuild
+matched the seventh pass to the bit through placement, left it at the tree
+stage (the same cells and places, other instance numbers), and routed
+differently from there; its setup slack was 0.111 ns, its hold slack
+0.034 ns, and every other check and own check gave the seventh pass's result.
+So the figures above, which are the seventh pass's, are not the figures of a
+rebuild of any commit after 01dc310's flow, and that run is not a release.
+
+Commit b5a3505 changes the two causes (see Open above). The next candidate
+needs a whole pass of that flow, a whole sign-off run on it, and then `make
+signoff` from a clean checkout of the release commit whose figures match the
+README. Even then the verdict would stay OPEN, not PASS, on the rows of
+signoff/pending: the AFil.g2 windows over the PHY's abstract, which only the
+PHY's layout can fill, and the tool's rows on routing, power, ir and the final
+gatesim, for each of which an own check stands in and passes.
 
 ## Tools
 
