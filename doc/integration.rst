@@ -49,7 +49,11 @@ views are generated, so none of them is kept in the repository.
        the worst slack of each interface in ``spfi_chip_interface.rst``
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
--40 C). Each row of an interface timing report is the worst path through one
+-40 C). Each timing model is written in an OpenSTA session of its own corner,
+from func.sdc without its ``set_driving_cell`` line, so that its arcs hold no
+driver of ours and the board's drivers can be set on them (since commit
+461c3d9; on the seventh pass's database that took 50 to 95 ps off the fast
+model's arcs). Each row of an interface timing report is the worst path through one
 PHY pin or host port in the functional mode, 231 rows at each corner.
 
 Package and board
