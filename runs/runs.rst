@@ -363,3 +363,12 @@ six-thread runs of the same inputs.
      - not run
      - not run
      - not recorded
+   * - pass8 (twelve threads from release_461c3d9's placement)
+     - flow of b5a3505
+     - GDS; ``--only electrical,slack,clocks``
+     - met in every mode and corner (sign-off, setup slack 0.107)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.014)
+     - not recorded
+     - not run
+     - not recorded

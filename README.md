@@ -142,9 +142,12 @@ Open (the sign-off checks among them are listed in signoff/pending with their fi
   change between runs of the same inputs. The ECO's rounds read no
   extraction after their own routing, which in that rebuild took one net
   over its capacitance limit. Commit b5a3505 orders the registers by name
-  and buffers every driver from 85% of its capacitance limit. The margin was
-  tried on the rebuild's second ECO round alone; neither change has been
-  through a whole pass and a whole sign-off run.
+  and buffers every driver from 85% of its capacitance limit. The eighth
+  pass ran that flow to GDS from the rebuild's placement (run `pass8`,
+  runs/pass8.rst): its tree, routes and final stage equal the rebuild's to
+  the bit, and electrical (28 of 28), slack (63 of 63; setup 0.107 ns, hold
+  0.014 ns) and clocks (21 of 21) pass on it. The rest of sign-off, the
+  views and the own checks have not been run on it.
 
 ## Release 1.0
 
@@ -163,10 +166,11 @@ differently from there; its setup slack was 0.111 ns, its hold slack
 So the figures above, which are the seventh pass's, are not the figures of a
 rebuild of any commit after 01dc310's flow, and that run is not a release.
 
-Commit b5a3505 changes the two causes (see Open above). The next candidate
-needs a whole pass of that flow, a whole sign-off run on it, and then `make
-signoff` from a clean checkout of the release commit whose figures match the
-README. Even then the verdict would stay OPEN, not PASS, on the rows of
+Commit b5a3505 changes the two causes (see Open above), and the eighth pass
+ran its flow to GDS with three sign-off checks passing (runs/pass8.rst). The
+next candidate needs the whole sign-off run and the own checks on that pass,
+the README's figures taken from them, and then `make signoff` from a clean
+checkout of the release commit whose figures match the README. Even then the verdict would stay OPEN, not PASS, on the rows of
 signoff/pending: the AFil.g2 windows over the PHY's abstract, which only the
 PHY's layout can fill, and the tool's rows on routing, power, ir and the final
 gatesim, for each of which an own check stands in and passes.
