@@ -372,3 +372,12 @@ six-thread runs of the same inputs.
      - not recorded
      - not run
      - not recorded
+   * - pass8_partial (sign-off ``-j 12`` without drc, lvs and the RTL checks)
+     - sign-off of b5a3505 on pass8's databases
+     - 23 checks; goals fails for want of the bench's figures
+     - met in every mode and corner (sign-off, setup slack 0.107)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.014)
+     - not recorded
+     - not run
+     - 999,246 (sign-off's cell area)

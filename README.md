@@ -145,8 +145,11 @@ Open (the sign-off checks among them are listed in signoff/pending with their fi
   and buffers every driver from 85% of its capacitance limit. The eighth
   pass ran that flow to GDS from the rebuild's placement (run `pass8`,
   runs/pass8.rst): its tree, routes and final stage equal the rebuild's to
-  the bit, and electrical (28 of 28), slack (63 of 63; setup 0.107 ns, hold
-  0.014 ns) and clocks (21 of 21) pass on it. The rest of sign-off, the
+  the bit. Sign-off without DRC, LVS and the RTL checks (run
+  `pass8_partial`) passed every layout check there but the tool rows:
+  electrical 28 of 28, slack 63 of 63 (setup 0.107 ns, hold 0.014 ns),
+  clocks 21 of 21, crossings, equivalence, antenna, grid; goals failed only
+  for want of the bench's figures, which that run left out. DRC, LVS, the
   views and the own checks have not been run on it.
 
 ## Release 1.0
@@ -167,7 +170,8 @@ So the figures above, which are the seventh pass's, are not the figures of a
 rebuild of any commit after 01dc310's flow, and that run is not a release.
 
 Commit b5a3505 changes the two causes (see Open above), and the eighth pass
-ran its flow to GDS with three sign-off checks passing (runs/pass8.rst). The
+ran its flow to GDS, where every sign-off check of the layout that ran
+passed but the tool rows (runs/pass8.rst; DRC and LVS not run). The
 next candidate needs the whole sign-off run and the own checks on that pass,
 the README's figures taken from them, and then `make signoff` from a clean
 checkout of the release commit whose figures match the README. Even then the verdict would stay OPEN, not PASS, on the rows of
