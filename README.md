@@ -166,16 +166,16 @@ matched the seventh pass to the bit through placement, left it at the tree
 stage (the same cells and places, other instance numbers), and routed
 differently from there; its setup slack was 0.111 ns, its hold slack
 0.034 ns, and every other check and own check gave the seventh pass's result.
-So the figures above, which are the seventh pass's, are not the figures of a
-rebuild of any commit after 01dc310's flow, and that run is not a release.
+So the figures above are the seventh pass's, which the clean rebuild did not
+repeat, and that run is not a release.
 
 Commit b5a3505 changes the two causes (see Open above), and the eighth pass
 ran its flow to GDS, where every sign-off check of the layout that ran
 passed but the tool rows (runs/pass8.rst; DRC and LVS not run). The
 next candidate needs the whole sign-off run and the own checks on that pass,
 the README's figures taken from them, and then `make signoff` from a clean
-checkout of the release commit whose figures match the README. Even then the verdict would stay OPEN, not PASS, on the rows of
-signoff/pending: the AFil.g2 windows over the PHY's abstract, which only the
+checkout of the release commit whose figures match the README. Even then
+the verdict would stay OPEN, not PASS, on the rows of signoff/pending: the AFil.g2 windows over the PHY's abstract, which only the
 PHY's layout can fill, and the tool's rows on routing, power, ir and the final
 gatesim, for each of which an own check stands in and passes.
 
