@@ -94,7 +94,7 @@ south row's order hold.
    * - I/O supply pair on the west edge
      - 2
 
-The list below was made from the database of the run ``pass7``.
+The list below was made from the database of the run ``pass8``.
 
 .. include:: pad_list.rst
 
@@ -122,7 +122,7 @@ VDDA and VSSA must not be joined to VDD or VSS in the package or on the board.
 The core ring is fed from the four VDD/VSS pairs, each pad by a stub of its own
 net. Our static IR analysis, fed from their bond pads at the workload's activity
 (below) and 25 mW for the PHY, reads 1.14% on VDD and 0.85% on VSS at the worst
-nodes (run ``pass7``), within the specification's 3% per rail. Both lie in the
+nodes (run ``pass8``), within the specification's 3% per rail. Both lie in the
 middle of the south edge, which has no core supply pad. Bond wires and the
 package are not in it.
 
@@ -132,8 +132,8 @@ Power
 The power at the throughput workload comes from the gate-level simulation of
 the final netlist in the bench's ``workload`` test. Its 40 us window of
 sustained traffic in both directions is dumped as switching activity and read
-by OpenSTA with the typical corner's extraction, which annotates 99.49% of the
-pins (run ``pass7``). It is an estimate: the SRAMs' share rests on their
+by OpenSTA with the typical corner's extraction, which annotates 99.46% of the
+pins (run ``pass8``). It is an estimate: the SRAMs' share rests on their
 Liberty, and the PHY's digital power is our own 25 mW figure, since its views
 carry no power.
 
@@ -144,17 +144,17 @@ carry no power.
      - power at the workload
      - run
    * - VDD, 1.2 V, cells, SRAMs and the core side of the pads
-     - 48.9 mW
-     - ``pass7``
+     - 49.0 mW
+     - ``pass8``
    * - VDD, the PHY's digital part
      - 25 mW (our estimate)
      -
    * - IOVDD, 3.3 V, pad drivers into the board loads below
      - 61.7 mW
-     - ``pass7``
+     - ``pass8``
    * - chip with the PHY's digital part
-     - 135.6 mW
-     - ``pass7``
+     - 135.7 mW
+     - ``pass8``
 
 The PHY's analog power on VDDA is not included. IOVDD's figure is the
 switching of the board loads (10 pF on each host output and 5 pF on
@@ -189,7 +189,7 @@ as by an sg13g2_buf_8.
 
 ``hout_clk`` is ``hout_refclk`` inverted, so data launched on a rising edge of
 ``hout_refclk`` is centred on the forwarded clock. The host paths meet their
-budgets at both corners on sign-off's extraction (run ``pass7``). The slack is
+budgets at both corners on sign-off's extraction (run ``pass8``). The slack is
 the worst over the ports of a row, in ns.
 
 .. list-table::
@@ -201,29 +201,29 @@ the worst over the ports of a row, in ns.
      - hold, slow
      - hold, fast
    * - ``hin_data``, ``hin_valid``
-     - 0.035
-     - 1.768
-     - 0.649
-     - 1.079
+     - 0.454
+     - 1.922
+     - 0.631
+     - 1.072
    * - ``hout_data``, ``hout_valid``
-     - 1.283
-     - 1.503
-     - 2.475
-     - 3.089
+     - 1.300
+     - 1.510
+     - 2.455
+     - 3.080
    * - ``hin_ready`` (8.333 ns bound)
-     - 2.834
-     - 6.027
+     - 2.839
+     - 6.030
      -
      -
    * - ``hout_ready`` (8.333 ns bound)
-     - 5.570
-     - 7.241
+     - 5.579
+     - 7.245
      -
      -
 
 The SPI ports are not in the interface report. Sign-off times them against the
 budgets above, and they meet them in every mode and corner (run
-``signoff_pass7``).
+``signoff_pass8``).
 
 PHY
 ---
@@ -312,15 +312,15 @@ Supplies and keep-out
 The PHY's VDD and VSS pins take our core grid, whose straps stop at its edge.
 VDDA and VSSA come from their own two pad pairs (pads 69 and 68 on the north
 edge, 48 and 49 on the east edge) by wires between the core ring and the pads,
-and never join VDD or VSS. Sign-off's LVS is clean (run ``signoff_pass7``, 27
+and never join VDD or VSS. Sign-off's LVS is clean (run ``signoff_pass8``, 27
 of 27 items): it finds no short and no open, and it compares VDDA and VSSA as
 ports of their own among the chip's 72. Our keep-out check finds VDDA and VSSA
 joined to the PHY's pins and to their own two pads each, and to nothing else
-(run ``pass7``).
+(run ``pass8``).
 
 No cell sits within 30 um of the PHY's outline, and no wire or strap of ours
 crosses it except onto its pins. The keep-out check passes on the database and
-on the GDS (run ``pass7``). Our wires and fill stay outside the outline, so the
+on the GDS (run ``pass8``). Our wires and fill stay outside the outline, so the
 PHY's own layout must stay inside it.
 
 IR drop
@@ -332,7 +332,7 @@ The PHY's digital power is our estimate of 25 mW on VDD for four lanes of
 parallel-side logic at 62.5 MHz, because no figure from the PHY team was
 available. With it, and with the activity of the workload's window from the gate-level
 simulation, our drop at the PHY's pins reads 4.7 mV (0.39%) on VDD and
-4.4 mV (0.36%) on VSS (run ``pass7``). The PHY's grid must keep its own drop
+4.4 mV (0.36%) on VSS (run ``pass8``). The PHY's grid must keep its own drop
 within the other 1.5%, and the analysis must be run again once the PHY team
 gives its power.
 
@@ -343,7 +343,7 @@ The kit's density rule AFil.g2 asks for at least 25% Activ in every 800 um
 window. Our fill leaves five windows over the PHY below that, because the
 abstract draws no Activ and marks the whole outline as no-fill. The rest of
 these windows is pad ring, keep-out and a few rows of cells. Sign-off finds
-exactly these five windows and no other density fault (run ``signoff_pass7``).
+exactly these five windows and no other density fault (run ``signoff_pass8``).
 The windows pass once the PHY's layout brings at least 21% Activ over its own
 area. The kit's density deck measured them on the third pass's layout with
 the flow's fill (run ``pass3_vc9``, record Fill density and the PHY pin
@@ -381,7 +381,7 @@ Interface timing
 ~~~~~~~~~~~~~~~~
 
 Every path to and from the PHY meets its Liberty arcs at both corners on
-sign-off's extraction (run ``pass7``). The slack is the worst over the pins of a
+sign-off's extraction (run ``pass8``). The slack is the worst over the pins of a
 row, in ns.
 
 .. list-table::
@@ -393,14 +393,14 @@ row, in ns.
      - hold, slow
      - hold, fast
    * - ``tx_data``
-     - 6.842
+     - 6.843
      - 8.175
-     - 1.251
+     - 1.252
      - 0.214
    * - ``rx_data``
      - 7.599
      - 7.597
-     - 6.113
+     - 6.111
      - 6.300
    * - ``ready`` (8.333 ns bound)
      - 0.164
@@ -424,12 +424,12 @@ chains shift in on ``hin_data[7:0]`` and out on ``hout_data[7:0]`` at up to
 high while it shifts.
 
 Each chain holds 1022 flops, and 1000 random bits shift through every chain from
-its input pad to its output pad in simulation (run ``pass7``). A chain that
+its input pad to its output pad in simulation (run ``pass8``). A chain that
 passes from one clock domain's tree to another has a lockup latch.
 
 The test-mode constraints assume this tester timing about the rising edge of
 ``clk_core`` at 40 ns. Setup and hold are met under it in both test modes at
-every corner (run ``signoff_pass7``).
+every corner (run ``signoff_pass8``).
 
 .. list-table::
    :header-rows: 1

@@ -381,3 +381,12 @@ six-thread runs of the same inputs.
      - not recorded
      - not run
      - 999,246 (sign-off's cell area)
+   * - signoff_pass8 (whole sign-off ``--record -j 9``; own checks and views ``pass8``)
+     - sign-off of 7dcfef0 on pass8's databases
+     - every check; SIGNOFF OPEN on the rows of signoff/pending
+     - met in every mode and corner (sign-off, setup slack 0.107)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.014)
+     - none at global route (pass8's 5_1_grt)
+     - AFil.g2 5 windows over the PHY; LVS 27 of 27
+     - 999,246 (sign-off's cell area)

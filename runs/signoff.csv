@@ -1,15 +1,15 @@
 name,figure,value
 spfi_chip,bench_ack_latency_core_cycles,17
 spfi_chip,bench_core_cycles_per_100_words,243
-spfi_chip,cell_area_um2,997563
+spfi_chip,cell_area_um2,999246
 spfi_chip,core_area_um2,5.1445e+06
 spfi_chip,die_area_um2,9.29552e+06
 spfi_chip,excepted_endpoints,642
 spfi_chip,exceptions,34
-spfi_chip,hold_slack_ns,0.027943
+spfi_chip,hold_slack_ns,0.014091
 spfi_chip,max_delays_ns,8.333
 spfi_chip,period_ns,8.333
-spfi_chip,setup_slack_ns,0.05762
+spfi_chip,setup_slack_ns,0.107082
 spfi_chip,synth_cells,30932
 spfi_chip,timed_endpoints,66003
-spfi_chip,wire_length_um,4.57077e+06
+spfi_chip,wire_length_um,4.58047e+06

@@ -7,31 +7,30 @@ layer that frames, acknowledges and retries from a ninth SRAM, a lane layer with
 8b/10b coding and deskew, and an SPI register bank, all around a black-box SerDes
 PHY in the north-east corner. The chip is one flat level, `spfi_chip`.
 
-![Routed layout of the seventh pass](doc/images/routed_pass7.png)
+![Routed layout of the eighth pass](doc/images/routed_pass8.png)
 
-The seventh pass's routed layout: Metal5 and the top metals over the cells,
+The eighth pass's routed layout: Metal5 and the top metals over the cells,
 the SRAM rows north and south of the logic, the host band along the south
 pads, and the PHY's outline with its keep-out in the north-east corner. Every
 core supply pad joins the core ring by a stub of its own net.
 
 ## State
 
-The design has been through seven passes to GDS, the last five on the frozen
+The design has been through eight passes to GDS, the last six on the frozen
 RTL and outline, each with a whole sign-off run. It is **not signed off**.
-The seventh pass (runs/pass7.rst) ran the flow of commit 01dc310. Since the sixth
-pass the flow has changed in the power grid's stubs to the west and east VDD
-pads and in the rip-up rounds of the placement's congestion estimate, which
-runs after the placed database is written. Its
-whole `signoff run --record` from a clean clone of commit a2e01e9 (run
-`signoff_pass7`) ended SIGNOFF OPEN, with every miss on signoff/pending.
+The eighth pass (runs/pass8.rst) ran the flow of commit b5a3505, which puts the
+tree stage's port registers in name order, so that a rebuild repeats the
+routes, and lets the ECO buffer every driver from 85% of its capacitance
+limit. It started from the placed database of a clean rebuild of 461c3d9,
+whose synthesis, power grid and placement equal the seventh pass's to the
+bit. Its whole `signoff run --record` from a clean clone of commit 7dcfef0
+(run `signoff_pass8`) ended SIGNOFF OPEN, with every miss on signoff/pending.
 Sign-off figures below and runs/signoff.csv come from that run, and the own
-checks' figures from the same databases and extraction (run `pass7`). The
-FCT proofs' figures come from commits 78eceb6 and a2e01e9, the mutant and
-coverage figures from the sign-off run, and placement's from the run `est6`
-of the place stage as CI runs it, which the seventh pass repeats to the bit.
-A clean rebuild of the release candidate 461c3d9 did not repeat the seventh
-pass after placement and failed sign-off on one pin's capacitance (run
-`release_461c3d9`; see Release 1.0).
+checks' figures and the hand-off views from the same databases and extraction
+(run `pass8`). The FCT proofs' figures come from commits 78eceb6 and a2e01e9,
+the mutant and coverage figures from the sign-off run, and placement's from
+the run `est6` of the place stage as CI runs it, which the seventh pass, and
+with it the eighth, repeats to the bit.
 
 **RTL freeze** is declared at commit 865418c, which sets `VC_COUNT` to 9.
 From there on an RTL change needs a reason from a report, a review or a
@@ -45,27 +44,27 @@ specification's outline goal exactly.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| sustained payload | at most 256 core cycles per 100 words | 243 | bench `workload`, `signoff_pass7` |
-| ACK latency | at most 30 core cycles | 17 | bench `ack_latency`, `signoff_pass7` |
-| bench runs | every run passes, 40 s together | 12 of 12 pass; 27.5 s of simulation together | `signoff_pass7` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff_pass7` |
-| coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `signoff_pass7` |
+| sustained payload | at most 256 core cycles per 100 words | 243 | bench `workload`, `signoff_pass8` |
+| ACK latency | at most 30 core cycles | 17 | bench `ack_latency`, `signoff_pass8` |
+| bench runs | every run passes, 40 s together | 12 of 12 pass; 32.8 s of simulation together | `signoff_pass8` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff_pass8` |
+| coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `signoff_pass8` |
 | FCT of each VC resent | at least every 1024 core cycles | at most 577 apart, proved for takes within 32 cycles, a take that is not proved (waits of 19 cycles reached with the real `lane_tx`) | `make formal`, `make -C formal take_lane` (doc/spec.rst, dll_tx pipeline) |
-| synthesized cells | about 31,000 planned, 62,000 ceiling | 30,932 at nine VCs | `signoff_pass7` |
-| die area | at most 9,295,520 um2 | 9,295,520 um2 (4360 x 2132 um) | `signoff_pass7` |
-| global-route overflow | none | none at placement's estimate and at global route | `est6` (runs/place_estimate.rst), `pass7` |
-| routed timing, every mode and corner | setup and hold met | met (slack 63 of 63, setup 0.058 ns, hold 0.028 ns, sign-off's extraction) | `signoff_pass7` |
-| clock port skew | at most 0.5 ns, 1.2 ns in test modes | met (clocks 21 of 21) | `signoff_pass7` |
-| slew, capacitance, fanout | the kit's and the specification's limits | met (electrical 28 of 28) | `signoff_pass7` |
-| utilization (cells, SRAMs and PHY over the core) | 52% | 51.72% | `pass7` (own check, with sign-off's placement figure) |
-| scan chains | eight | eight of 1022 flops, shift simulated through every chain | `pass7` |
-| power at the workload (own estimate, sign-off's cannot build) | no limit | 110.6 mW from Liberty (VDD 48.9, IOVDD 61.7) plus 25 mW estimated for the PHY, 99.49% of pins annotated | `pass7` (runs/pass7.rst, Power) |
-| static IR drop at the workload (own check, sign-off's cannot build) | at most 3% per rail, 1.5% at the PHY | VDD 1.14%, VSS 0.85%; PHY pins 0.39% and 0.36% | `pass7` |
-| interface timing, PHY and host paths | met at slow and fast | 231 paths met at both (runs/interface_timing.rst) | `pass7` |
-| DRC | clean | AFil.g2 in 5 windows over the PHY's abstract; every other main-deck and density rule clean (the tool notes the kit pads' Pad.fR markers and does not count them); extra rules left out | `signoff_pass7` |
-| LVS | clean | clean (27 of 27) | `signoff_pass7` |
-| gate-level simulation of the final netlist (own check, sign-off's cannot build) | every bench run passes | 48 of 48 (12 runs from four start states), figures 243 and 17 as in RTL | `pass7` |
-| pad list | the specification's pad budget | 86 pads in their groups, south row in the replaced part's order (doc/pad_list.rst) | `pass7` |
+| synthesized cells | about 31,000 planned, 62,000 ceiling | 30,932 at nine VCs | `signoff_pass8` |
+| die area | at most 9,295,520 um2 | 9,295,520 um2 (4360 x 2132 um) | `signoff_pass8` |
+| global-route overflow | none | none at placement's estimate and at global route | `est6` (runs/place_estimate.rst), `pass8` (global route) |
+| routed timing, every mode and corner | setup and hold met | met (slack 63 of 63, setup 0.107 ns, hold 0.014 ns, sign-off's extraction) | `signoff_pass8` |
+| clock port skew | at most 0.5 ns, 1.2 ns in test modes | met (clocks 21 of 21) | `signoff_pass8` |
+| slew, capacitance, fanout | the kit's and the specification's limits | met (electrical 28 of 28) | `signoff_pass8` |
+| utilization (cells, SRAMs and PHY over the core) | 52% | 51.75% | `pass8` (own check, with sign-off's placement figure) |
+| scan chains | eight | eight of 1022 flops, shift simulated through every chain | `pass8` |
+| power at the workload (own estimate, sign-off's cannot build) | no limit | 110.7 mW from Liberty (VDD 49.0, IOVDD 61.7) plus 25 mW estimated for the PHY, 99.46% of pins annotated | `pass8` (runs/pass8.rst, Own checks) |
+| static IR drop at the workload (own check, sign-off's cannot build) | at most 3% per rail, 1.5% at the PHY | VDD 1.14%, VSS 0.85%; PHY pins 0.39% and 0.36% | `pass8` |
+| interface timing, PHY and host paths | met at slow and fast | 231 paths met at both (runs/interface_timing.rst) | `pass8` |
+| DRC | clean | AFil.g2 in 5 windows over the PHY's abstract; every other main-deck and density rule clean (the tool notes the kit pads' Pad.fR markers and does not count them); extra rules left out | `signoff_pass8` |
+| LVS | clean | clean (27 of 27) | `signoff_pass8` |
+| gate-level simulation of the final netlist (own check, sign-off's cannot build) | every bench run passes | 49 of 49 (12 runs from four start states, and the workload's activity run), figures 243 and 17 as in RTL | `pass8` |
+| pad list | the specification's pad budget | 86 pads in their groups, south row in the replaced part's order (doc/pad_list.rst) | `pass8` |
 
 Closed: the specification, interface, design review, flow and integration
 documents, the Murphi models (`make model`) and every counterexample as a
@@ -81,7 +80,7 @@ utilization, keep-outs, IR at the workload, floorplan, interface timing), each
 seen to fail once on a bad input (runs/own_checks.rst, runs/pass7.rst), and
 `make signoff`, which rebuilt the sixth pass to the bit from a clean checkout
 of 7b3fa4d in 3 hours 33 minutes at twelve threads
-(runs/make_signoff_7b3fa4d.rst). On the seventh pass's layout setup, hold,
+(runs/make_signoff_7b3fa4d.rst). On the eighth pass's layout setup, hold,
 clock skew, slew and capacitance, crossings, the `rtl` comparison, LVS, the
 outline goal and every own check pass. Every core supply pad joins the core
 ring by its own stub. Every bench run passes within 40 s together, coverage
@@ -100,7 +99,7 @@ Open (the sign-off checks among them are listed in signoff/pending with their fi
 - Three findings are the tool's (rows starting 'tool:'): the bond pad ports
   counted as signal nets above Metal5 (routing), and the flattened model of
   the analog supply pads, which stops power, ir and the final netlist's
-  gatesim. Each was retried with signoff 1.6d in the fifth, sixth and seventh
+  gatesim. Each was retried with signoff 1.6d in the fifth to eighth
   passes, in the run of 7b3fa4d, and alone on the sixth and on the seventh
   pass's databases (runs/tool_retry.rst).
   Own checks stand in for each: the floorplan check's signal layers, the power
@@ -132,52 +131,34 @@ Open (the sign-off checks among them are listed in signoff/pending with their fi
   which the pads draw from IOVDD, so its figures are somewhat pessimistic. The
   PHY's 25 mW is our estimate, and the analysis must be run again with the PHY
   team's figure.
-- Release 1.0 is not made: the clean rebuild of the candidate 461c3d9 (run
-  `release_461c3d9`, runs/make_signoff_461c3d9.rst) ended SIGNOFF FAIL on
-  `electrical`, and its layout is not the seventh pass's (see Release 1.0
-  below).
-- The flow did not repeat exactly: until commit b5a3505 the tree stage put
-  the host port registers in the order of their handles' addresses, so the
-  instance numbers after the tree, and the detailed routes after them, could
-  change between runs of the same inputs. The ECO's rounds read no
-  extraction after their own routing, which in that rebuild took one net
-  over its capacitance limit. Commit b5a3505 orders the registers by name
-  and buffers every driver from 85% of its capacitance limit. The eighth
-  pass ran that flow to GDS from the rebuild's placement (run `pass8`,
-  runs/pass8.rst): its tree, routes and final stage equal the rebuild's to
-  the bit. Sign-off without DRC, LVS and the RTL checks (run
-  `pass8_partial`) passed every layout check there but the tool rows:
-  electrical 28 of 28, slack 63 of 63 (setup 0.107 ns, hold 0.014 ns),
-  clocks 21 of 21, crossings, equivalence, antenna, grid; goals failed only
-  for want of the bench's figures, which that run left out. DRC, LVS, the
-  views and the own checks have not been run on it.
+- Hold slack is thin: 0.014 ns at the slow corner in the test modes, and
+  0.040 ns at the fast corner (run `signoff_pass8`). It meets sign-off, and
+  a change of the layout's routes can take it either way.
+- The flow repeats its layout from the same inputs since commit b5a3505.
+  Before it the tree stage put the host port registers in the order of
+  their handles' addresses, so the clean rebuild of the earlier candidate
+  461c3d9 (run `release_461c3d9`, runs/make_signoff_461c3d9.rst) routed
+  differently from the seventh pass and ended SIGNOFF FAIL on one pin's
+  capacitance. The eighth pass's tree, routes and final stage equal that
+  rebuild's to the bit; two runs of the new order from scratch are compared
+  by the release run (see Release 1.0).
 
 ## Release 1.0
 
-No release has been made, and the chip is not signed off.
+The release candidate is the commit that brings this section: the eighth
+pass's flow (stage inputs of commit b5a3505), its figures above, and
+runs/signoff.csv from run `signoff_pass8`. It is not signed off: its
+sign-off ends SIGNOFF OPEN, not PASS, on the rows of signoff/pending, which
+are the AFil.g2 windows over the PHY's abstract, which only the PHY's layout
+can fill, and the tool's rows on routing, power, ir and the final gatesim,
+for each of which an own check stands in and passes. `make signoff` from a
+clean checkout of the candidate with build/ empty has not yet been run; its
+record, and this section's account of it, come in the commit after it.
 
-The candidate was commit 461c3d9: the seventh pass's flow (stage inputs of
-commit 01dc310), with the hand-off views. `make signoff` ran once from a clean
-clone of it with build/ empty (run `release_461c3d9`, 3 hours 8 minutes at
-twelve threads, runs/make_signoff_461c3d9.rst). It ended SIGNOFF FAIL on
-`electrical`: one pin at the slow corner, the output of `u_rx_buffer`'s
-`g_pin[2].pin_q[18]`, 325.1 fF against its limit of 300 fF. The rebuild
-matched the seventh pass to the bit through placement, left it at the tree
-stage (the same cells and places, other instance numbers), and routed
-differently from there; its setup slack was 0.111 ns, its hold slack
-0.034 ns, and every other check and own check gave the seventh pass's result.
-So the figures above are the seventh pass's, which the clean rebuild did not
-repeat, and that run is not a release.
-
-Commit b5a3505 changes the two causes (see Open above), and the eighth pass
-ran its flow to GDS, where every sign-off check of the layout that ran
-passed but the tool rows (runs/pass8.rst; DRC and LVS not run). The
-next candidate needs the whole sign-off run and the own checks on that pass,
-the README's figures taken from them, and then `make signoff` from a clean
-checkout of the release commit whose figures match the README. Even then
-the verdict would stay OPEN, not PASS, on the rows of signoff/pending: the AFil.g2 windows over the PHY's abstract, which only the
-PHY's layout can fill, and the tool's rows on routing, power, ir and the final
-gatesim, for each of which an own check stands in and passes.
+The earlier candidate 461c3d9 (the seventh pass's flow) is not a release: its
+clean rebuild (run `release_461c3d9`, 3 hours 8 minutes at twelve threads)
+ended SIGNOFF FAIL on `electrical`, one pin of `u_rx_buffer` at 325.1 fF
+against 300 fF, after routing differently from the seventh pass.
 
 ## Tools
 
