@@ -186,6 +186,39 @@ parasitics of ``signoff_pass8`` (its copy of the database equals 7_eco.odb),
 wrote all 21 views in 8 minutes. runs/interface_timing.rst is its excerpt,
 and doc/pad_list.rst the pad list script's table of this database.
 
+Stricter antenna deck
+---------------------
+
+Sign-off's antenna check reads the router's view, and the kit's antenna deck
+counts a driver that only a higher metal joins. The stricter copy of that deck
+that 'signoff help closing' (ihp-sg13g2) gives, which also takes no credit for
+a driver's diffusion, ran on this pass's 7_eco.gds by ``klayout -b -r``
+(three threads on CPUs 12 to 14, 35 minutes). It marks 4 nets, each at two gate
+polygons, under Ant.b on Metal4 and every layer above, with no diode on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate at (um)
+     - cell
+     - cumulative ratio, Metal1 to Metal4
+   * - 1740.7, 1420.2
+     - ``u_core.u_rx_buffer`` length mux, sg13g2_a22oi_1
+     - 200.05
+   * - 3453.7, 384.5
+     - ``place21718`` (sg13g2_buf_1 on ``u_hin_port.pad_data_q[14]``)
+     - 200.54
+   * - 1935.7, 769.9
+     - ``u_tx_buffer.port_data[2]``, sg13g2_sdfrbpq_2
+     - 202.42
+   * - 2042.6, 889.1
+     - ``hold25822`` (sg13g2_dlygate4sd3_1 on ``g_credit[8].limit_q[2]``)
+     - 202.68
+
+The limit is 200. The same notes let a ratio up to 220 stand under this
+stricter reading, and all four lie under 203; the flow's ``check_antennas``
+passes them. They are listed, not repaired.
+
 The picture below is drawn by flow/layout_image.py from this pass's
 7_eco.def, with Metal5, TopMetal1 and TopMetal2 shown.
 

@@ -134,6 +134,11 @@ Open (the sign-off checks among them are listed in signoff/pending with their fi
 - Hold slack is thin: 0.014 ns at the slow corner in the test modes, and
   0.040 ns at the fast corner (run `signoff_pass8`). It meets sign-off, and
   a change of the layout's routes can take it either way.
+- The kit's antenna deck made stricter as the sign-off command's notes
+  give it (no credit for a driver's diffusion) marks 4 nets at cumulative
+  ratios of 200.05 to 202.68 against 200, under the 220 that those notes let
+  stand; the flow's check and sign-off's pass them (runs/pass8.rst, Stricter
+  antenna deck).
 - The flow repeats its layout from the same inputs since commit b5a3505.
   Before it the tree stage put the host port registers in the order of
   their handles' addresses, so the clean rebuild of the earlier candidate
