@@ -191,10 +191,11 @@ Stricter antenna deck
 
 Sign-off's antenna check reads the router's view, and the kit's antenna deck
 counts a driver that only a higher metal joins. The stricter copy of that deck
-that 'signoff help closing' (ihp-sg13g2) gives, which also takes no credit for
-a driver's diffusion, ran on this pass's 7_eco.gds by ``klayout -b -r``
+that 'signoff help closing' (ihp-sg13g2) gives, which counts a diode or a
+driver's diffusion only where the layers up to the one judged join it, ran on this pass's 7_eco.gds by ``klayout -b -r``
 (three threads on CPUs 12 to 14, 35 minutes). It marks 4 nets, each at two gate
-polygons, under Ant.b on Metal4 and every layer above, with no diode on them:
+polygons, under Ant.b on Metal4 and every layer above, with no diode that
+counts:
 
 .. list-table::
    :header-rows: 1

@@ -135,7 +135,8 @@ Open (the sign-off checks among them are listed in signoff/pending with their fi
   0.040 ns at the fast corner (run `signoff_pass8`). It meets sign-off, and
   a change of the layout's routes can take it either way.
 - The kit's antenna deck made stricter as the sign-off command's notes
-  give it (no credit for a driver's diffusion) marks 4 nets at cumulative
+  give it (a diode or driver counts only where the layers up to the one
+  judged join it) marks 4 nets at cumulative
   ratios of 200.05 to 202.68 against 200, under the 220 that those notes let
   stand; the flow's check and sign-off's pass them (runs/pass8.rst, Stricter
   antenna deck).
