@@ -7,8 +7,11 @@ north-east corner of the core. Its behaviour at the ports and registers is in
 the interface specification, and its plan, floorplan and budgets are in the
 specification. These notes are for the team that delivers the PHY, for the
 package and board, and for test. Every figure names the run that measured it,
-as the table of runs lists them. The chip is not signed off yet, and the figures
-will be measured again on the final pass.
+as the table of runs lists them. The figures are the eighth pass's, which the
+clean rebuild of Release 1.0 (commit 7689899, run ``release_7689899``) repeated
+to the bit. The chip is not signed off: sign-off ends OPEN on the items that the
+README's Release 1.0 section lists, one of which, the Activ density over the
+PHY, needs the PHY's own layout.
 
 Hand-off views
 --------------

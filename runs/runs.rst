@@ -390,3 +390,12 @@ six-thread runs of the same inputs.
      - none at global route (pass8's 5_1_grt)
      - AFil.g2 5 windows over the PHY; LVS 27 of 27
      - 999,246 (sign-off's cell area)
+   * - release_7689899 (``make signoff``, twelve threads, clean clone; Release 1.0)
+     - 7689899, flow stage inputs of b5a3505
+     - GDS, views, whole sign-off and own checks; SIGNOFF OPEN on the rows of signoff/pending
+     - met in every mode and corner (sign-off, setup slack 0.107)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.014)
+     - none at global route
+     - AFil.g2 5 windows over the PHY; LVS 27 of 27; record 16 of 16
+     - 999,246 (sign-off's cell area)

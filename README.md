@@ -46,7 +46,7 @@ specification's outline goal exactly.
 | --- | --- | --- | --- |
 | sustained payload | at most 256 core cycles per 100 words | 243 | bench `workload`, `signoff_pass8` |
 | ACK latency | at most 30 core cycles | 17 | bench `ack_latency`, `signoff_pass8` |
-| bench runs | every run passes, 40 s together | 12 of 12 pass; 32.8 s of simulation together | `signoff_pass8` |
+| bench runs | every run passes, 40 s together | 12 of 12 pass; 32.8 s of simulation together (30.2 s in `release_7689899`) | `signoff_pass8` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff_pass8` |
 | coverage | 90% of lines and of branches | 99.34% of lines, 98.67% of branches | `signoff_pass8` |
 | FCT of each VC resent | at least every 1024 core cycles | at most 577 apart, proved for takes within 32 cycles, a take that is not proved (waits of 19 cycles reached with the real `lane_tx`) | `make formal`, `make -C formal take_lane` (doc/spec.rst, dll_tx pipeline) |
@@ -80,7 +80,13 @@ utilization, keep-outs, IR at the workload, floorplan, interface timing), each
 seen to fail once on a bad input (runs/own_checks.rst, runs/pass7.rst), and
 `make signoff`, which rebuilt the sixth pass to the bit from a clean checkout
 of 7b3fa4d in 3 hours 33 minutes at twelve threads
-(runs/make_signoff_7b3fa4d.rst). On the eighth pass's layout setup, hold,
+(runs/make_signoff_7b3fa4d.rst), and again the eighth pass from a clean
+checkout of the release commit 7689899 in 2 hours 46 minutes (run
+`release_7689899`, runs/make_signoff_7689899.rst). Since commit b5a3505 the
+tree stage takes the port registers in name order; before, it took them in
+the order of their handles' addresses, and the clean rebuild of the earlier
+candidate 461c3d9 routed differently from the seventh pass and failed one
+pin's capacitance (runs/make_signoff_461c3d9.rst). On the eighth pass's layout setup, hold,
 clock skew, slew and capacitance, crossings, the `rtl` comparison, LVS, the
 outline goal and every own check pass. Every core supply pad joins the core
 ring by its own stub. Every bench run passes within 40 s together, coverage
@@ -140,26 +146,35 @@ Open (the sign-off checks among them are listed in signoff/pending with their fi
   ratios of 200.05 to 202.68 against 200, under the 220 that those notes let
   stand; the flow's check and sign-off's pass them (runs/pass8.rst, Stricter
   antenna deck).
-- The flow repeats its layout from the same inputs since commit b5a3505.
-  Before it the tree stage put the host port registers in the order of
-  their handles' addresses, so the clean rebuild of the earlier candidate
-  461c3d9 (run `release_461c3d9`, runs/make_signoff_461c3d9.rst) routed
-  differently from the seventh pass and ended SIGNOFF FAIL on one pin's
-  capacitance. The eighth pass's tree, routes and final stage equal that
-  rebuild's to the bit; two runs of the new order from scratch are compared
-  by the release run (see Release 1.0).
 
 ## Release 1.0
 
-The release candidate is the commit that brings this section: the eighth
-pass's flow (stage inputs of commit b5a3505), its figures above, and
-runs/signoff.csv from run `signoff_pass8`. It is not signed off: its
-sign-off ends SIGNOFF OPEN, not PASS, on the rows of signoff/pending, which
-are the AFil.g2 windows over the PHY's abstract, which only the PHY's layout
-can fill, and the tool's rows on routing, power, ir and the final gatesim,
-for each of which an own check stands in and passes. `make signoff` from a
-clean checkout of the candidate with build/ empty has not yet been run; its
-record, and this section's account of it, come in the commit after it.
+Release 1.0 is commit **7689899**: the eighth pass's flow (stage inputs of
+commit b5a3505), the figures above, and runs/signoff.csv from run
+`signoff_pass8`. Later commits change records and documents only.
+
+`make signoff` ran once from a clean clone of 7689899 with build/ empty (run
+`release_7689899`, 2 hours 46 minutes at twelve threads,
+runs/make_signoff_7689899.rst). It rebuilt every stage's database to the bit
+of the eighth pass's, wrote the 21 views, and ended SIGNOFF OPEN with 25
+checks passed and `record` at 16 of 16; every own check passed. Every figure
+of the table above matches it but one: the bench's simulation time, 30.2 s
+against 32.8 s, which is wall time and follows the machine's load; both are
+within 40 s.
+
+What is signed off: nothing by the sign-off command, whose verdict is OPEN,
+not PASS. Every check that it judges in full passes: timing in every mode and
+corner, clocks, slew and capacitance, crossings, equivalence, the `rtl`
+comparison, LVS, antenna, grid, bench, coverage, mutants and the goals. What
+is not, and why:
+- DRC: AFil.g2 in five 800 um windows over the PHY's abstract, which draws no
+  Activ; only the PHY's layout can fill them (integration notes, Activ
+  density).
+- routing, power, ir and the final netlist's gatesim: rows whose finding is
+  the tool's (signoff/pending, 'tool:'), retried with signoff 1.6d in this
+  run; the floorplan check, the power estimate, the IR check and the
+  gate-level simulation stand in for them and pass.
+The listed weaknesses under Open above stand with the release.
 
 The earlier candidate 461c3d9 (the seventh pass's flow) is not a release: its
 clean rebuild (run `release_461c3d9`, 3 hours 8 minutes at twelve threads)
