@@ -18,6 +18,8 @@ core supply pad joins the core ring by a stub of its own net.
 
 The design has been through eight passes to GDS, the last six on the frozen
 RTL and outline, each with a whole sign-off run. It is **not signed off**.
+Release 1.0 is commit 7689899, whose clean rebuild repeated the eighth pass
+to the bit (see Release 1.0).
 The eighth pass (runs/pass8.rst) ran the flow of commit b5a3505, which puts the
 tree stage's port registers in name order, so that a rebuild repeats the
 routes, and lets the ECO buffer every driver from 85% of its capacitance
@@ -174,6 +176,7 @@ is not, and why:
   the tool's (signoff/pending, 'tool:'), retried with signoff 1.6d in this
   run; the floorplan check, the power estimate, the IR check and the
   gate-level simulation stand in for them and pass.
+
 The listed weaknesses under Open above stand with the release.
 
 The earlier candidate 461c3d9 (the seventh pass's flow) is not a release: its
