@@ -399,3 +399,12 @@ six-thread runs of the same inputs.
      - none at global route
      - AFil.g2 5 windows over the PHY; LVS 27 of 27; record 16 of 16
      - 999,246 (sign-off's cell area)
+   * - tool_retry8 (``--only routing,power,ir,gatesim -j 3``)
+     - sign-off of 7dcfef0 on the eighth pass's databases
+     - tool rows only, the same findings as tool_retry
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -47,3 +47,27 @@ folder (flow of 01dc310), on CPUs 12 to 14, 8 minutes 45 seconds (run
 
 The findings are those of the sixth pass's retry. Each row stays open with its
 own check standing in.
+
+Retried on the eighth pass
+--------------------------
+
+The same command ran on 2026-12-26 with signoff 1.6d on the eighth pass's
+result folder (flow of b5a3505, the databases of Release 1.0), on CPUs 12 to
+14, 9 minutes 10 seconds (run ``tool_retry8``, from commit 7dcfef0's
+configuration):
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL spfi_chip (not signed off): 0 passed; open: gatesim, routing, power, ir
+   OPEN  power        0 of 1 items passed, 111 s
+           error run: the bench does not build: %Error: .../activity/flat.sv:60198:16:
+           Wire inputs its own output, creating circular logic (wire x=x)
+   OPEN  ir           0 of 1 items passed, 111 s
+           error run: the bench does not build: ... flat.sv:60198:16 ...
+   OPEN  routing      4 of 5 items passed, 446 s
+           fail top_layer: 66 nets above Metal5: clk_core on TopMetal2 at 105.000 377.000 um, ...
+   OPEN  gatesim      12 of 13 items passed, 548 s
+           error final/build: the bench does not build: ... flat.sv:60198:16 ...
+
+The findings are those of the sixth and seventh passes' retries. Each row stays
+open with its own check standing in.

@@ -108,8 +108,8 @@ Open (the sign-off checks among them are listed in signoff/pending with their fi
   counted as signal nets above Metal5 (routing), and the flattened model of
   the analog supply pads, which stops power, ir and the final netlist's
   gatesim. Each was retried with signoff 1.6d in the fifth to eighth
-  passes, in the run of 7b3fa4d, and alone on the sixth and on the seventh
-  pass's databases (runs/tool_retry.rst).
+  passes, in the run of 7b3fa4d, and alone on the sixth, seventh and eighth
+  passes' databases, the last on 2026-12-26 (runs/tool_retry.rst).
   Own checks stand in for each: the floorplan check's signal layers, the power
   estimate and the IR check at the workload's activity from the gate-level
   simulation, and that simulation of all twelve bench runs on the final
