@@ -99,9 +99,11 @@ synthesis. OpenROAD runs on ``THREADS`` threads (default 6), pinned with taskset
 to the CPUs in ``CPUS`` (default 0-5), so that a run repeats exactly at a fixed
 thread count, given that no script orders objects by their addresses (the
 tree stage did until commit b5a3505; see Clock trees and repair).
-``make signoff`` at the top rebuilds from a clean result folder to the
-hand-off views and runs the sign-off command, then the own checks of
-scripts/checks.mk.
+``make signoff`` at the top rebuilds release 1.0 from a clean result folder to
+its hand-off views at twelve threads, the count of its own build. Release
+1.0's sign-off and own checks then run on CPUs 0 to 5, and beside them the
+antenna ECO of release 1.1 (see Antenna ECO), its views, its sign-off, the
+strict antenna check and the own checks of scripts/checks.mk on its database.
 
 Die and core
 ------------
@@ -450,6 +452,48 @@ report then estimated from global routes that the incremental router had made
 for the 697 rerouted nets alone, which left every other net without wire
 capacitance. It read +1.26 ns on the hin FIFO's read path where sign-off read
 -2.60 ns on the same database (runs/eco_pass3.rst).
+
+Antenna ECO (release 1.1)
+-------------------------
+
+Release 1.1 is a metal-only change on release 1.0's routed database
+(build/flow/7_eco.odb), which make still rebuilds with the flow as it stands.
+The kit's antenna deck, made stricter as sign-off's notes give it, counts a
+driver's diffusion only where the layers up to the one judged join it to the
+gate (``make antenna-strict``). On release 1.0 it marks four nets whose
+drivers join their gates only through Metal5, so the gates collect their
+Metal1 to Metal4 wire before any diffusion protects them. The router's own
+check counts the driver at any layer and passes them.
+
+eco/Makefile runs the deck on release 1.0's GDS, and eco/antenna_eco.py reads
+its report, finds the cell under each marked gate polygon and takes the input
+whose net it judges worst. eco/antenna.py rebuilds such a net from its routed
+wire, cell pins and LEF antenna areas, and computes the deck's cumulative
+ratio for every gate on it. It gave the same four ratios as the deck, within
+0.1 (200.0 for 200.05, and so on). The script then joins the driver at or
+below the metal where the gate's ratio first passes half the limit:
+
+* On Metal4, a Metal3 jog on a free track between the two Metal4 wires that a
+  Metal5 hop joined. The hop is removed when nothing else uses it, and one
+  Metal4 wire may be lengthened by up to 5 um to reach a free track.
+* On Metal3, the end of the gate's Metal3 wire is carried along its track to
+  the driver's Metal2 column, and that Metal2 down to the track, with a Via2.
+
+A new shape must keep 0.21 um from every other net's shape on its layer
+(0.24 um from shapes 0.39 um wide or more, 0.6 um from those 10 um wide or
+more), and a new cut 0.29 um from every other cut, which covers the adjacent
+cut rule without counting neighbours. Cells, pins and the power grid count
+as other shapes. Only the edited nets are written again, and every other net
+keeps its wire as it is. The database and DEF go to build/eco under the stage
+name 7_eco, so that the flow's GDS script, the views and the own checks read
+that folder as they read build/flow. The GDS script fills every layer again
+with the flow's own rules.
+
+``make eco`` runs this into build/eco, and ``make eco-views`` writes the
+hand-off views there. The level ``spfi_chip_eco`` (signoff/spfi_chip_eco.toml)
+judges it with every setting of ``spfi_chip`` and holds it to release 1.0 in
+a [frozen] table, run as ``signoff run signoff/spfi_chip_eco.toml -D
+result=build/eco``. The nets and their ratios are in runs/eco_antenna.rst.
 
 GDS
 ---

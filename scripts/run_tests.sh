@@ -1,6 +1,7 @@
 #!/bin/bash
 # Project tests: reference model, bench, coverage and mutants, flow to placement, early
-# sign-off on the placed database, and the floorplan check.
+# sign-off on the placed database, and the floorplan check. The ECO level shares
+# release 1.0's placement, so its lock and early sign-off run on the same database.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -27,6 +28,8 @@ step function signoff run signoff/spfi_chip.toml --only lock,design,bench,covera
 step flow make -C flow place
 step early signoff run signoff/spfi_chip.toml --early build/flow/3_place.odb --out build/test/early
 step floorplan make -C flow check
+step eco-lock signoff run signoff/spfi_chip_eco.toml -D result=build/eco --only lock --out build/test/eco_lock
+step eco-early signoff run signoff/spfi_chip_eco.toml --early build/flow/3_place.odb --out build/test/eco_early
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

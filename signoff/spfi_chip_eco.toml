@@ -1,0 +1,34 @@
+# Release 1.1: the antenna ECO on release 1.0's routed database, judged with
+# every setting of spfi_chip. Run it on the ECO's folder:
+#   signoff run signoff/spfi_chip_eco.toml -D result=build/eco
+# spfi_chip's [vars] name release 1.0's folder, which only -D can replace,
+# and frozen then fails, because the start would be the final layout itself.
+include = ["signoff/spfi_chip_eco.limits.toml", "signoff/spfi_chip.toml"]
+
+# Release 1.0's routed database as make rebuilds it with the frozen flow
+[frozen]
+start = "build/flow/7_eco.odb"
+keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only antenna repair: four nets that reached their drivers through Metal5 hops now join them through Metal3 jogs, so Metal3, Via3, Metal4, Via4 and Metal5 change and every other layer is held"
+
+# Metal only, on exactly the nets that the strict antenna deck marks on release 1.0
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4
