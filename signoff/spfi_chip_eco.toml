@@ -9,8 +9,8 @@ include = ["signoff/spfi_chip_eco.limits.toml", "signoff/spfi_chip.toml"]
 [frozen]
 start = "build/flow/7_eco.odb"
 keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only antenna repair: four nets that reached their drivers through Metal5 hops now join them through Metal3 jogs, so Metal3, Via3, Metal4, Via4 and Metal5 change and every other layer is held"
+layers = ["Metal1", "Via1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only antenna repair: four nets that reached their drivers through Metal5 now join them lower, three by Metal3 jogs in place of Metal5 hops and one by a Metal3 and Metal2 link to its driver, so Metal2 to Metal5 and their vias change and every other layer is held"
 
 # Metal only, on exactly the nets that the strict antenna deck marks on release 1.0
 [[goal]]
