@@ -60,6 +60,12 @@ and on any input that it cannot read.
      - ``CHECK_DB``, ``SPEF_DIR``
      - every PHY and host path has non-negative slack at the slow and the fast
        corner
+   * - ``antenna-strict``
+     - antenna_strict.py
+     - ``CHECK_GDS``, ``CHECK_DB``
+     - the kit's antenna deck, edited so that a diode or driver counts only
+       where the layers up to the one judged join the gate, marks nothing, and
+       KLayout ran it to its last rule with status 0
 
 ``CHECK_DB`` and ``CHECK_GDS`` default to the final database and GDS in
 build/flow, ``SIGNOFF_DIR`` to the output of a whole sign-off run, and
@@ -527,3 +533,95 @@ netlist was not run through the whole ``gate-sim`` target for this.
 The floorplan check's ``supply pad stubs`` row failed on the sixth pass's power
 grid (``6 of 8 core supply pads with a stub of their own net from the ring,
 none at u_pad_vdd_e0, u_pad_vdd_w``) and passes on the seventh.
+
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck counts a diode or a driver's diffusion that joins a
+net only on a higher metal, so it passes gates that are exposed while the
+lower layers are etched. ``antenna-strict`` runs a copy of that deck made at
+run time by the sed of the sign-off command's closing notes (ihp-sg13g2),
+which counts them only where the layers up to the one judged join the gate.
+The copy, the report (antenna_strict.lyrdb) and KLayout's log go into
+``ANTENNA_OUT``, by default ``CHECK_OUT``/antenna_strict. The deck runs with
+``ANTENNA_THREADS`` threads on ``ANTENNA_CPUS`` (4 on CPUs 11 to 14), so two
+runs can go side by side in their own folders. The target stops before KLayout
+if the copy differs from the kit's deck in other than exactly the four edited
+lines, because a kit whose deck no longer takes the edits would quietly run
+the stock rules.
+
+antenna_strict.py prints one line for each gate polygon that carries a
+marker, with its rules, its cumulative ratio and the instance of ``CHECK_DB``
+under it (fill and decap cells left out), and fails on any marker. The deck
+logs each rule before it runs it and nothing after ``Executing rule Ant.i``,
+and KLayout writes the report only at the end, so that line alone does not
+show a finished run. The target appends KLayout's exit status and wall time
+to the log, and the script passes only when that status is 0, the deck's last
+line is ``Executing rule Ant.i``, no line holds ``ERROR``, and the report
+parses, names ``spfi_chip`` and holds a category for each of the deck's 31
+rules. The names come from ``CHECK_DB`` alone, so it must be the database of
+the same GDS.
+
+The check ran once on release 1.0's GDS (build/flow/7_eco.gds of run
+``release_7689899``, whose sha256 was the same before and after) as run
+``strict_release10`` on 2026-12-26::
+
+  make antenna-strict CHECK_OUT=build/checks_release10
+
+It failed, as it must on this layout, with the four nets that the eighth pass
+listed (runs/pass8.rst, Stricter antenna deck). Each net fails Ant.b on
+Metal4, Metal5, TopMetal1 and TopMetal2 at both gate polygons of one input,
+with no diode that counts, so 32 markers on 8 gate polygons (two of the
+eight MISS lines are shown)::
+
+  antenna_strict: deck ran to its end in 2206 s on build/checks_release10/antenna_strict/antenna_strict.lyrdb
+  MISS gate 1934.74,767.93 to 1934.87,768.67 um: Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2, ratio 202.42, u_core.u_tx_buffer.port_data\[2\]_sg13g2_dfrbpq_1_Q (sg13g2_sdfrbpq_2)
+  MISS gate 2042.54,888.89 to 2042.67,889.31 um: Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2, ratio 202.68, hold25822 (sg13g2_dlygate4sd3_1)
+  antenna_strict: FAIL: 32 markers on 8 gate polygons
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate polygons (um)
+     - instance
+     - cell
+     - cumulative ratio, limit 200
+   * - 1740.05,1417.98 and 1740.67,1419.68
+     - ``u_core.u_rx_buffer`` length mux (``stream_length[3]`` cone)
+     - sg13g2_a22oi_1
+     - 200.05
+   * - 3453.66,382.54 and 3453.66,384.12
+     - ``place21718``
+     - sg13g2_buf_1
+     - 200.54
+   * - 1934.74,767.93 and 1935.62,769.40
+     - ``u_core.u_tx_buffer.port_data[2]`` flop
+     - sg13g2_sdfrbpq_2
+     - 202.42
+   * - 2042.54,888.89 and 2042.54,890.86
+     - ``hold25822``
+     - sg13g2_dlygate4sd3_1
+     - 202.68
+
+The check holds the deck's limit of 200, not the 220 that the closing notes
+let stand under this reading, so release 1.0 stays a failing input until the
+four nets are repaired. KLayout took 2206 s (36 min 46 s), and the whole
+target 36 min 49 s. Its CPU time was 2219 s, so the deck ran on one CPU at a
+time although it was given four threads. It runs in deep mode, and the log
+reports the threads for tiling mode only. The eighth pass's run at three
+threads took 35 minutes.
+
+The script failed as it should on copies in a scratch folder: the report cut
+at 24,000 bytes, an empty report, no report, and the log cut at its 80th
+line. KLayout's own error, here on a GDS that does not exist, fails the target
+too::
+
+  antenna_strict: FAIL: .../cut.lyrdb cannot be parsed, so it may be cut short (unclosed token: line 686, column 4)
+  antenna_strict: FAIL: .../empty.lyrdb does not exist or is empty
+  antenna_strict: FAIL: .../none.lyrdb does not exist or is empty
+  antenna_strict: FAIL: .../cut.log: the deck stopped before its last rule, last step 'Executing Ant.e_Metal5'
+  antenna_strict: FAIL: .../antenna_strict.log: ERROR: In .../antenna_strict.drc: 'source': Unable to open file: .../none.gds (errno=2) in Layout::read
+
+It was not run on a layout that passes the stricter deck, other than three
+kit cells placed under a top cell named ``spfi_chip``, where it printed
+``antenna_strict: PASS, no marker``.

@@ -15,6 +15,10 @@ ACTIVITY ?= $(CHECK_OUT)/gate_sim/workload.vcd
 PHY_POWER_MW ?= 25
 CHECK_CPUS ?= 0-5
 PYTHON_EXE ?= python3
+# The stricter antenna deck takes over half an hour, so it has CPUs and a folder of its own
+ANTENNA_THREADS ?= 4
+ANTENNA_CPUS ?= 11-14
+ANTENNA_OUT ?= $(CHECK_OUT)/antenna_strict
 
 # flow/settings.tcl reads these
 CHECK_ENV := RESULT_DIR=$(abspath $(dir $(CHECK_DB))) THREADS=1 VC_COUNT=$(or $(VC_COUNT),8) \
@@ -24,10 +28,11 @@ CHECK_ENV := RESULT_DIR=$(abspath $(dir $(CHECK_DB))) THREADS=1 VC_COUNT=$(or $(
   SDC_FILE=$(abspath constraints/func.sdc)
 CHECK_RUN := taskset -c $(CHECK_CPUS)
 CHECK_OPENROAD := $(CHECK_RUN) openroad -no_init -no_splash -exit
+ANTENNA_RUN := taskset -c $(ANTENNA_CPUS)
 
 OWN_CHECKS := scan-shift reset-x gate-sim power-estimate utilization keepout phy-ir floorplan-final interface-timing
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) antenna-strict
 
 # Every check runs even when one before it fails, and the target then fails
 own-checks:
@@ -102,3 +107,26 @@ interface-timing:
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# The kit's antenna deck with the sign-off notes' edits, so that a diode or
+# driver counts only where the layers up to the one judged join it. A kit
+# whose deck no longer takes the edits would quietly run the stock rules, so
+# the copy must differ from it in exactly four lines.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+antenna-strict:
+	@mkdir -p $(ANTENNA_OUT)
+	rm -f $(ANTENNA_OUT)/antenna_strict.lyrdb $(ANTENNA_OUT)/antenna_strict.log $(ANTENNA_OUT)/verdict.log
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc >$(ANTENNA_OUT)/antenna_strict.drc
+	@[ "$$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_OUT)/antenna_strict.drc | grep -c '^>')" -eq 4 ] || \
+	  { echo "antenna_strict: FAIL: the edits do not change exactly four lines of $(ANTENNA_DECKS)/antenna.drc"; exit 1; }
+	start=$$(date +%s); \
+	$(ANTENNA_RUN) klayout -b -r $(ANTENNA_OUT)/antenna_strict.drc -rd input=$(abspath $(CHECK_GDS)) -rd topcell=spfi_chip \
+	  -rd report=$(abspath $(ANTENNA_OUT))/antenna_strict.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  >$(ANTENNA_OUT)/antenna_strict.log 2>&1; \
+	status=$$?; \
+	echo "klayout ended with status $$status after $$(( $$(date +%s) - start )) s" >>$(ANTENNA_OUT)/antenna_strict.log
+	$(CHECK_OPENROAD) -python scripts/antenna_strict.py --report $(ANTENNA_OUT)/antenna_strict.lyrdb \
+	  --log $(ANTENNA_OUT)/antenna_strict.log --db $(CHECK_DB) 2>&1 | tee $(ANTENNA_OUT)/verdict.log; \
+	  exit $${PIPESTATUS[0]}
