@@ -60,7 +60,7 @@ signoff-release:
 
 signoff-eco:
 	status=0; \
-	$(MAKE) -C eco gds CPUS=$(ECO_CPUS) ANTENNA_CPUS=6-14 ANTENNA_THREADS=8 || status=1; \
+	$(MAKE) -C eco gds CPUS=$(ECO_CPUS) ANTENNA_CPUS=12-14 ANTENNA_THREADS=3 || status=1; \
 	$(MAKE) antenna-strict CHECK_DB=build/eco/7_eco.odb CHECK_GDS=build/eco/7_eco.gds CHECK_OUT=$(ECO_CHECK_OUT) \
 	  ANTENNA_CPUS=12-14 ANTENNA_THREADS=3 > build/eco/antenna_strict.log 2>&1 & \
 	antenna=$$!; \

@@ -13,3 +13,17 @@ spfi_chip,setup_slack_ns,0.107082
 spfi_chip,synth_cells,30932
 spfi_chip,timed_endpoints,66003
 spfi_chip,wire_length_um,4.58047e+06
+spfi_chip_eco,bench_ack_latency_core_cycles,17
+spfi_chip_eco,bench_core_cycles_per_100_words,243
+spfi_chip_eco,cell_area_um2,999246
+spfi_chip_eco,core_area_um2,5.1445e+06
+spfi_chip_eco,die_area_um2,9.29552e+06
+spfi_chip_eco,excepted_endpoints,642
+spfi_chip_eco,exceptions,34
+spfi_chip_eco,hold_slack_ns,0.014091
+spfi_chip_eco,max_delays_ns,8.333
+spfi_chip_eco,period_ns,8.333
+spfi_chip_eco,setup_slack_ns,0.107082
+spfi_chip_eco,synth_cells,30932
+spfi_chip_eco,timed_endpoints,66003
+spfi_chip_eco,wire_length_um,4.58049e+06
