@@ -7,17 +7,24 @@ north-east corner of the core. Its behaviour at the ports and registers is in
 the interface specification, and its plan, floorplan and budgets are in the
 specification. These notes are for the team that delivers the PHY, for the
 package and board, and for test. Every figure names the run that measured it,
-as the table of runs lists them. The figures are the eighth pass's, which the
-clean rebuild of Release 1.0 (commit 7689899, run ``release_7689899``) repeated
-to the bit. The chip is not signed off: sign-off ends OPEN on the items that the
-README's Release 1.0 section lists, one of which, the Activ density over the
-PHY, needs the PHY's own layout.
+as the table of runs lists them. The design handed over is release 1.1, a
+metal-only antenna repair of four nets on release 1.0's routed database
+(runs/eco_antenna.rst). The figures below name the eighth pass's runs, which
+the clean rebuild of release 1.0 (commit 7689899, run ``release_7689899``)
+repeated to the bit. Release 1.1's sign-off (run ``signoff_eco``) and own
+checks (run ``eco_checks``) measured each of them again on its database and
+gave the same values, the interface timing reports path for path. The chip is
+not signed off: sign-off ends OPEN on both releases, on the items of
+runs/release_1_0.rst, one of which, the Activ density over the PHY, needs the
+PHY's own layout.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the ECO stage's database (``7_eco.odb``)
-into ``build/views``, beside the PHY abstract that the flow builds there. The
+``make eco-views`` writes the views of release 1.1's database
+(``build/eco/7_eco.odb``) into ``build/eco/views``, and ``make views`` those of
+release 1.0's (``build/flow/7_eco.odb``) into ``build/views``, beside the PHY
+abstract that the flow builds there. The
 parasitics are sign-off's own extraction of that database, the one its timing
 check reads, and each Liberty model is written in
 an OpenROAD session that holds only its own corner. The target fails when a

@@ -408,3 +408,21 @@ six-thread runs of the same inputs.
      - not run
      - not run
      - not run
+   * - strict_release10 (``make antenna-strict`` on release 1.0's GDS, 37 min)
+     - 0b7bac8, the GDS of ``release_7689899``
+     - own strict antenna check: fails with 32 markers on 8 gate polygons, four nets at 200.05 to 202.68 (runs/own_checks.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - signoff_eco (antenna ECO ``eco_antenna`` on release 1.0's database, whole sign-off of ``spfi_chip_eco`` ``--record -j 11``; strict check ``strict_eco``, own checks ``eco_checks``; Release 1.1)
+     - eco/ and configuration of d89a374, recorded in 0110436
+     - ECO, GDS, every check; SIGNOFF OPEN on the rows of signoff/pending; frozen 15 of 15, cells added, removed, resized and moved 0, nets rerouted 4; strict antenna check passes
+     - met in every mode and corner (sign-off, setup slack 0.107)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.014)
+     - not run (routes of release 1.0)
+     - AFil.g2 5 windows over the PHY; LVS 27 of 27
+     - 999,246 (sign-off's cell area)

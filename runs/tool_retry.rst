@@ -71,3 +71,24 @@ configuration):
 
 The findings are those of the sixth and seventh passes' retries. Each row stays
 open with its own check standing in.
+
+Retried on release 1.1
+----------------------
+
+The whole sign-off of the ECO level ``spfi_chip_eco`` on release 1.1's
+database (run ``signoff_eco``, signoff 1.6d, 2026-12-26, runs/eco_antenna.rst)
+ran the same four checks again:
+
+.. code-block:: text
+
+   OPEN  power        0 of 1 items passed, 232 s
+           error run: the bench does not build: %Error: .../activity/flat.sv:60198:16:
+           Wire inputs its own output, creating circular logic (wire x=x)
+   OPEN  ir           0 of 1 items passed, 232 s
+   OPEN  gatesim      12 of 13 items passed, 384 s
+           error final/build: the bench does not build: ... flat.sv:60198:16 ...
+   OPEN  routing      4 of 5 items passed, 538 s
+           fail top_layer: 66 nets above Metal5: clk_core on TopMetal2 at 105.000 377.000 um, ...
+
+The findings are the same, and the ECO level's rows stay open with the same
+own checks standing in, run on its database.
