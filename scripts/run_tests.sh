@@ -1,7 +1,8 @@
 #!/bin/bash
 # Project tests: reference model, bench, coverage and mutants, flow to placement, early
 # sign-off on the placed database, and the floorplan check. The ECO level shares
-# release 1.0's placement, so its lock and early sign-off run on the same database.
+# release 1.0's RTL and placement, so its lock, design and early sign-off run on the same
+# sources and database.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,7 +29,7 @@ step function signoff run signoff/spfi_chip.toml --only lock,design,bench,covera
 step flow make -C flow place
 step early signoff run signoff/spfi_chip.toml --early build/flow/3_place.odb --out build/test/early
 step floorplan make -C flow check
-step eco-lock signoff run signoff/spfi_chip_eco.toml -D result=build/eco --only lock --out build/test/eco_lock
+step eco-function signoff run signoff/spfi_chip_eco.toml -D result=build/eco --only lock,design --out build/test/eco_function
 step eco-early signoff run signoff/spfi_chip_eco.toml --early build/flow/3_place.odb --out build/test/eco_early
 
 for name in "${failures[@]}"; do
