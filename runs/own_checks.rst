@@ -622,6 +622,6 @@ too::
   antenna_strict: FAIL: .../cut.log: the deck stopped before its last rule, last step 'Executing Ant.e_Metal5'
   antenna_strict: FAIL: .../antenna_strict.log: ERROR: In .../antenna_strict.drc: 'source': Unable to open file: .../none.gds (errno=2) in Layout::read
 
-It was not run on a layout that passes the stricter deck, other than three
-kit cells placed under a top cell named ``spfi_chip``, where it printed
-``antenna_strict: PASS, no marker``.
+Before release 1.1 it had passed only on three kit cells placed under a top
+cell named ``spfi_chip``. On release 1.1's GDS (run ``strict_eco``, 2195 s) it
+passes with no marker (runs/eco_antenna.rst).
