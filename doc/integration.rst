@@ -104,7 +104,8 @@ south row's order hold.
    * - I/O supply pair on the west edge
      - 2
 
-The list below was made from the database of the run ``pass8``.
+The list below was made from release 1.1's database (run ``eco_views``), and
+it equals the one of run ``pass8`` pad for pad.
 
 .. include:: pad_list.rst
 
