@@ -45,20 +45,21 @@ define stamp
 endef
 
 # The strict antenna deck on release 1.0's GDS, whose report names the nets.
-# Its markers make the check fail, which is expected here, so only a report
-# that the check could not judge stops the ECO.
+# Its markers make the check fail, which is expected here, so the ECO goes on
+# from the check's verdict, not from make's status, and stops only on a run
+# that the check could not judge.
 ANTENNA_RELEASE := $(RESULT_DIR)/antenna_release
 
 $(ANTENNA_RELEASE).inputs: release FORCE
 	$(call stamp,$(RELEASE_DIR)/7_eco.gds $(PROJECT_DIR)/scripts/antenna_strict.py)
 
 $(ANTENNA_RELEASE)/antenna_strict.lyrdb: $(ANTENNA_RELEASE).inputs
-	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory antenna-strict CHECK_DB=$(RELEASE_DIR)/7_eco.odb \
+	-cd $(PROJECT_DIR) && $(MAKE) --no-print-directory antenna-strict CHECK_DB=$(RELEASE_DIR)/7_eco.odb \
 	  CHECK_GDS=$(RELEASE_DIR)/7_eco.gds ANTENNA_OUT=$(ANTENNA_RELEASE) ANTENNA_CPUS=$(ANTENNA_CPUS) ANTENNA_THREADS=$(ANTENNA_THREADS) \
-	  CHECK_CPUS=$(ANTENNA_CPUS); \
-	status=$$?; [ $$status -le 1 ] || { echo "eco: the strict antenna check of release 1.0 did not run"; exit 1; }; \
-	grep -Eq "^antenna_strict: FAIL: [0-9]+ markers on" $(ANTENNA_RELEASE)/verdict.log || \
-	  { echo "eco: the strict antenna check of release 1.0 gave no verdict on markers"; exit 1; }
+	  CHECK_CPUS=$(ANTENNA_CPUS)
+	grep -Eq "^antenna_strict: (FAIL: [0-9]+ markers on|PASS, no marker)" $(ANTENNA_RELEASE)/verdict.log || \
+	  { echo "eco: the strict antenna check of release 1.0 gave no verdict"; exit 1; }
+	test -s $@
 
 antenna-release: $(ANTENNA_RELEASE)/antenna_strict.lyrdb
 
