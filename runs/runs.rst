@@ -426,3 +426,12 @@ six-thread runs of the same inputs.
      - not run (routes of release 1.0)
      - AFil.g2 5 windows over the PHY; LVS 27 of 27
      - 999,246 (sign-off's cell area)
+   * - release_0110436 (``make signoff``, clean clone of the release 1.1 candidate)
+     - 0110436
+     - release 1.0: GDS, views, whole sign-off and own checks, every database equal to ``release_7689899``'s, SIGNOFF OPEN, record 16 of 16; release 1.1: stopped at the strict check of release 1.0 by a fault of eco/Makefile, fixed in 85d859e (runs/make_signoff_0110436.rst)
+     - met in every mode and corner (release 1.0, setup slack 0.107)
+     - not recorded
+     - met in every mode and corner (release 1.0, 0.014)
+     - none at global route
+     - AFil.g2 5 windows over the PHY; LVS 27 of 27 (release 1.0)
+     - 999,246 (sign-off's cell area)

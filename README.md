@@ -18,10 +18,11 @@ micrometres of Metal2 to Metal5.
 ## State
 
 Release 1.1, a metal-only antenna ECO on release 1.0's routed database, is the
-design handed over. Release 1.0 stays as it was, and make rebuilds it. The
-chip is **not signed off**: only a SIGNOFF PASS signs it off, and both
-releases end SIGNOFF OPEN on the same items. Release 1.0's state in full is in
-runs/release_1_0.rst, and the ECO in runs/eco_antenna.rst.
+design handed over, as candidate commit 85d859e until its clean rebuild.
+Release 1.0 stays as it was, and make rebuilds it. The chip is **not signed
+off**: only a SIGNOFF PASS signs it off, and both releases end SIGNOFF OPEN on
+the same items. Release 1.0's state in full is in runs/release_1_0.rst, and
+the ECO in runs/eco_antenna.rst.
 
 ## Targets and results
 
@@ -79,6 +80,12 @@ through the 50 nets whose capacitance it changed moved by at most 7 ps
 - The IR figures are somewhat pessimistic, and the PHY's 25 mW is our estimate.
 - Hold slack is thin (0.014 ns in the test modes at the slow corner).
 
+- Release 1.1 has no clean rebuild yet. `make signoff` of candidate 0110436
+  rebuilt and signed off release 1.0 to the bit, then stopped its ECO branch
+  on a fault of eco/Makefile, fixed in 85d859e (runs/make_signoff_0110436.rst).
+  The release is declared once a whole `make signoff` from a clean checkout
+  matches this README.
+
 runs/release_1_0.rst gives each item's reason.
 
 ## Releases
@@ -86,7 +93,7 @@ runs/release_1_0.rst gives each item's reason.
 | release | commit | what it is | sign-off verdict | record |
 | --- | --- | --- | --- | --- |
 | 1.0 | 7689899 | eighth pass on the frozen RTL | SIGNOFF OPEN | runs/make_signoff_7689899.rst |
-| 1.1 | (release 1.1: pending) | antenna ECO on release 1.0 | (release 1.1: pending) | (release 1.1: pending) |
+| 1.1 (candidate) | 85d859e | antenna ECO on release 1.0 | SIGNOFF OPEN on both levels (`signoff_eco`, `release_0110436`) | runs/eco_antenna.rst, runs/make_signoff_0110436.rst |
 
 ## Tools
 
