@@ -66,7 +66,8 @@ strict check on release 1.0 failed with the same 32 markers (44 minutes,
 beside the other branch's own checks), and the ECO went on from that verdict.
 The ECO's database, DEF and netlist equal those of the workspace run
 ``eco_antenna`` to the bit (7_eco.odb sha256 f807c5c9...), and so does its
-report. The branch was still streaming the GDS when this record was written,
-and the run stops with the session, so its sign-off, views and own checks are
-not part of it. A whole ``make signoff`` from a clean checkout of the release
+report, and its GDS equals the workspace's once the dates are left out. The
+branch had started its sign-off when this record was written, and the run
+stops with the session, so its sign-off, views and own checks are not part of
+it. A whole ``make signoff`` from a clean checkout of the release
 1.1 commit has still to run.
