@@ -435,3 +435,12 @@ six-thread runs of the same inputs.
      - none at global route
      - AFil.g2 5 windows over the PHY; LVS 27 of 27 (release 1.0)
      - 999,246 (sign-off's cell area)
+   * - tool_retry_eco (``--only routing,power,ir,gatesim -j 3`` on ``spfi_chip_eco``)
+     - sign-off of 343303f on release 1.1's database
+     - tool rows only, the same findings as tool_retry
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -92,3 +92,31 @@ ran the same four checks again:
 
 The findings are the same, and the ECO level's rows stay open with the same
 own checks standing in, run on its database.
+
+Retried alone on release 1.1
+----------------------------
+
+The same command ran on 2026-12-26 from 13:05 with signoff 1.6d on the ECO
+level and release 1.1's database (run ``tool_retry_eco``, configuration of
+commit 343303f, CPUs 12 to 14, 9 minutes 4 seconds):
+
+.. code-block:: sh
+
+   signoff run signoff/spfi_chip_eco.toml --only routing,power,ir,gatesim \
+     -D result=build/eco --out OUT -j 3
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL spfi_chip_eco (not signed off): 0 passed; open: gatesim, routing, power, ir
+   OPEN  power        0 of 1 items passed, 245 s
+           error run: the bench does not build: %Error: .../activity/flat.sv:60198:16:
+           Wire inputs its own output, creating circular logic (wire x=x)
+   OPEN  ir           0 of 1 items passed, 245 s
+           error run: the bench does not build: ... flat.sv:60198:16 ...
+   OPEN  routing      4 of 5 items passed, 421 s
+           fail top_layer: 66 nets above Metal5: clk_core on TopMetal2 at 105.000 377.000 um, ...
+   OPEN  gatesim      12 of 13 items passed, 541 s
+           error final/build: the bench does not build: ... flat.sv:60198:16 ...
+
+The findings are unchanged, and each row stays open with its own check
+standing in.
