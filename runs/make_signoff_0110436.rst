@@ -71,3 +71,6 @@ branch had started its sign-off when this record was written, and the run
 stops with the session, so its sign-off, views and own checks are not part of
 it. A whole ``make signoff`` from a clean checkout of the release
 1.1 commit has still to run.
+
+That run is ``release_343303f``, on the release commit 343303f
+(runs/make_signoff_343303f.rst).

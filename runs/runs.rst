@@ -444,3 +444,12 @@ six-thread runs of the same inputs.
      - not run
      - not run
      - not run
+   * - release_343303f (``make signoff``, clean clone of the release 1.1 commit, 4 h 30 min)
+     - 343303f
+     - release 1.0 and release 1.1: GDS, views, whole sign-off of both levels, strict antenna checks and own checks; every database equal to ``release_7689899``'s and ``eco_antenna``'s; SIGNOFF OPEN on both levels, record 16 of 16, frozen 15 of 15 (runs/make_signoff_343303f.rst)
+     - met in every mode and corner (sign-off, setup slack 0.107)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.014)
+     - none at global route
+     - AFil.g2 5 windows over the PHY; LVS 27 of 27 on both levels
+     - 999,246 (sign-off's cell area)

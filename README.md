@@ -18,11 +18,13 @@ micrometres of Metal2 to Metal5.
 ## State
 
 Release 1.1, a metal-only antenna ECO on release 1.0's routed database, is the
-design handed over, as candidate commit 85d859e until its clean rebuild.
-Release 1.0 stays as it was, and make rebuilds it. The chip is **not signed
-off**: only a SIGNOFF PASS signs it off, and both releases end SIGNOFF OPEN on
-the same items. Release 1.0's state in full is in runs/release_1_0.rst, and
-the ECO in runs/eco_antenna.rst.
+design handed over, at commit 343303f. `make signoff` from a clean checkout of
+that commit rebuilt release 1.0 and the ECO to the bit and matched every
+figure below (run `release_343303f`, runs/make_signoff_343303f.rst). Release
+1.0 stays as it was, and make rebuilds it. The chip is **not signed off**:
+only a SIGNOFF PASS signs it off, and both releases end SIGNOFF OPEN on the
+same items. Release 1.0's state in full is in runs/release_1_0.rst, and the
+ECO in runs/eco_antenna.rst.
 
 ## Targets and results
 
@@ -61,7 +63,8 @@ antenna deck.
 
 The RTL is frozen at commit 865418c. The flow runs to GDS and the 21 views,
 and `make signoff` rebuilt release 1.0 to the bit from a clean clone (run
-`release_7689899`). Release 1.1's ECO clears the four nets that the strict
+`release_7689899`), and release 1.0 with release 1.1's ECO (run
+`release_343303f`). Release 1.1's ECO clears the four nets that the strict
 antenna deck marked on release 1.0, by metal alone: its own sign-off level
 `spfi_chip_eco` holds it to release 1.0 in a [frozen] table, every check that
 sign-off judges in full passes on it, and so does every own check. Paths
@@ -79,12 +82,8 @@ through the 50 nets whose capacitance it changed moved by at most 7 ps
 - Two mutants survive that no pin shows.
 - The IR figures are somewhat pessimistic, and the PHY's 25 mW is our estimate.
 - Hold slack is thin (0.014 ns in the test modes at the slow corner).
-
-- Release 1.1 has no clean rebuild yet. `make signoff` of candidate 0110436
-  rebuilt and signed off release 1.0 to the bit, then stopped its ECO branch
-  on a fault of eco/Makefile, fixed in 85d859e (runs/make_signoff_0110436.rst).
-  The release is declared once a whole `make signoff` from a clean checkout
-  matches this README.
+- The views' Liberty models repeat as sets of arcs, not as files: one pin's
+  two arcs can come in another order (runs/make_signoff_343303f.rst).
 
 runs/release_1_0.rst gives each item's reason.
 
@@ -93,7 +92,7 @@ runs/release_1_0.rst gives each item's reason.
 | release | commit | what it is | sign-off verdict | record |
 | --- | --- | --- | --- | --- |
 | 1.0 | 7689899 | eighth pass on the frozen RTL | SIGNOFF OPEN | runs/make_signoff_7689899.rst |
-| 1.1 (candidate) | 85d859e | antenna ECO on release 1.0 | SIGNOFF OPEN on both levels (`signoff_eco`, `release_0110436`) | runs/eco_antenna.rst, runs/make_signoff_0110436.rst |
+| 1.1 | 343303f | antenna ECO on release 1.0 | SIGNOFF OPEN on both levels (`signoff_eco`, `release_343303f`) | runs/eco_antenna.rst, runs/make_signoff_343303f.rst |
 
 ## Tools
 
