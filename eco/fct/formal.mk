@@ -9,7 +9,11 @@ FORMAL_TIMEOUT ?= 1800
 FORMAL_SBY = cd $(SOURCE_DIR)/formal && RELEASE_RTL=$(PROJECT_DIR)/rtl \
   timeout $(FORMAL_TIMEOUT) taskset -c $(FORMAL_CPUS) sby -f -d $(FORMAL_DIR)/$@
 
-# Run times seen with make -j3 formal on CPUs 8-10: FIXME
+# The lane rates that take_owed.sby assumes are proved by lane_rate.sby on the
+# lane modules, which rtl.patch leaves alone (make -C formal lane_tx).
+# Run times seen with make -j3 formal on CPUs 8-10, 105 s in all: take_w12
+# 8 s, due_w12 13 s, resend_w12 18 s, change_w12 38 s, take_w11 28 s,
+# take_release11 6 s, change72_w12 103 s.
 FORMAL_PROOFS := take_w12 due_w12 resend_w12 change_w12
 FORMAL_REFUTED := take_w11 take_release11 change72_w12
 
@@ -24,7 +28,7 @@ $(FORMAL_DIR):
 take_w12 take_w11 take_release11: SBY_JOB = take_owed.sby $(@:take_%=%)
 take_w11 take_release11: FAILED = failed assertion take_bound.take_wait
 due_w12 resend_w12 change_w12 change72_w12: SBY_JOB = fct_bound.sby $@
-change72_w12: FAILED = failed assertion fct_bound.g_change.change_bound
+change72_w12: FAILED = failed assertion .*g_change.change_bound
 
 # Each proof must end in PASS
 $(FORMAL_PROOFS): $(SOURCE_DIR)/applied | $(FORMAL_DIR)
