@@ -9,6 +9,8 @@ SCAN_REPORT ?= $(dir $(CHECK_DB))3_place_scan.rpt
 SIGNOFF_DIR ?= build/signoff/spfi_chip
 SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 CHECK_OUT ?= build/checks
+# The design file whose RTL and bench the simulations take
+CHECK_DESIGN ?= design.json
 # The workload's window as the gate-level simulation dumps it, for power and IR
 ACTIVITY ?= $(CHECK_OUT)/gate_sim/workload.vcd
 # The PHY's digital power on VDD, the estimate of the integration notes
@@ -52,7 +54,7 @@ scan-shift:
 # one more of the workload that writes its activity
 gate-sim:
 	@mkdir -p $(CHECK_OUT)
-	$(CHECK_RUN) python3 scripts/gate_sim.py --db $(CHECK_DB) --out $(CHECK_OUT)/gate_sim --activity $(ACTIVITY) 2>&1 | \
+	$(CHECK_RUN) python3 scripts/gate_sim.py --db $(CHECK_DB) --design $(CHECK_DESIGN) --out $(CHECK_OUT)/gate_sim --activity $(ACTIVITY) 2>&1 | \
 	  tee $(CHECK_OUT)/gate_sim.log; exit $${PIPESTATUS[0]}
 
 # Needs the activity of gate-sim on the same database
@@ -64,7 +66,7 @@ power-estimate:
 
 reset-x:
 	@mkdir -p $(CHECK_OUT)
-	$(CHECK_RUN) python3 scripts/reset_x.py --out $(CHECK_OUT)/reset_x 2>&1 | tee $(CHECK_OUT)/reset_x.log; \
+	$(CHECK_RUN) python3 scripts/reset_x.py --design $(CHECK_DESIGN) --out $(CHECK_OUT)/reset_x 2>&1 | tee $(CHECK_OUT)/reset_x.log; \
 	  exit $${PIPESTATUS[0]}
 
 utilization:

@@ -124,6 +124,7 @@ def main():
     source.add_argument("--db", help="final database, whose netlist is written with OpenROAD")
     source.add_argument("--netlist", help="a netlist written beforehand, simulated as it is")
     parser.add_argument("--out", required=True, help="work folder")
+    parser.add_argument("--design", default="design.json", help="design file whose bench runs, relative to the project")
     parser.add_argument("--runs", help="the bench's runs by test name, comma separated (default: all)")
     parser.add_argument("--starts", default="1,2,3,ones",
                         help="start states of every run: seeds of random ones, and 'ones'")
@@ -137,7 +138,7 @@ def main():
     jobs = arguments.jobs or min(8, len(os.sched_getaffinity(0)))
     out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / arguments.design).read_text())
     bench = design["bench"]
     if "PDK_ROOT" not in os.environ:
         fail("PDK_ROOT is not set")

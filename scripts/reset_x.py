@@ -72,6 +72,7 @@ def run(command, log, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default=str(PROJECT_DIR), help="project folder whose design.json and RTL are simulated")
+    parser.add_argument("--design", default="design.json", help="design file, relative to that folder")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--reset-ns", type=float, default=100.0, help="rst_n pulse, the specification's minimum")
     parser.add_argument("--run-ns", type=float, default=10000.0, help="time checked after the release")
@@ -80,14 +81,18 @@ def main():
     source = Path(arguments.rtl).resolve()
     out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    design = json.loads((source / "design.json").read_text())
+    design = json.loads((source / arguments.design).read_text())
 
     # Simulated copy of the RTL
+    # A patched copy of rtl/ lies in another folder, so a rewrite matches
+    # the end of the path, and each must be applied once
     files = []
+    applied = set()
     for name in design["files"]:
         text = (source / name).read_text()
         for path, pattern, replacement, reason in REWRITES:
-            if path == name:
+            if name == path or name.endswith("/" + path):
+                applied.add(path)
                 text, count = re.subn(pattern, replacement, text)
                 if count == 0:
                     fail(f"rewrite for {path} ({reason}) matches nothing")
@@ -96,6 +101,9 @@ def main():
         copy.parent.mkdir(parents=True, exist_ok=True)
         copy.write_text(text)
         files.append(str(copy))
+    unused = sorted({rewrite[0] for rewrite in REWRITES} - applied)
+    if unused:
+        fail(f"no design file for the rewrites of {', '.join(unused)}")
 
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
     models = [kit / "sg13g2_stdcell/verilog/sg13g2_udp.v",
