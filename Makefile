@@ -27,18 +27,24 @@ flow place check gds views:
 	$(MAKE) -C flow $@ VC_COUNT=$(VC_COUNT)
 
 # From a clean checkout: release 1.0's flow to GDS, its ECO stage and views,
-# at the thread count of its own build, then release 1.1's antenna ECO on that
-# database. Release 1.0's sign-off and own checks run on their own CPUs beside
-# the ECO, whose strict antenna deck on release 1.0 comes first. The ECO's
-# views take the parasitics of its sign-off run. Every step runs whatever the
-# one before it gave.
+# at the thread count of its own build, with release 1.2's patched copy,
+# synthesis and proofs beside it. Then release 1.1's antenna ECO on release
+# 1.0's database, and the three sign-offs side by side, each level with its own
+# CPUs: release 1.0's with its own checks, release 1.1's and release 1.2's with
+# their views, own checks and strict antenna check. Release 1.2's ECO runs on
+# release 1.1's database at its own fixed thread count. Every step runs
+# whatever the one before it gave.
 RELEASE_THREADS ?= 12
 RELEASE_CPUS ?= 0-11
 ECO_OUT ?= build/signoff/spfi_chip_eco
 ECO_CHECK_OUT ?= build/checks_eco
-ECO_CPUS ?= 6-11
-ECO_JOBS ?= 6
-.PHONY: eco eco-views signoff signoff-release signoff-eco
+ECO_CPUS ?= 4-7
+ECO_JOBS ?= 4
+FCT_OUT ?= build/signoff/spfi_chip_eco_fct
+FCT_CHECK_OUT ?= build/checks_fct
+FCT_CPUS ?= 8-10
+FCT_JOBS ?= 3
+.PHONY: eco eco-views fct fct-views signoff release-build fct-sources signoff-release signoff-eco signoff-fct
 
 eco:
 	$(MAKE) -C eco gds
@@ -46,11 +52,24 @@ eco:
 eco-views:
 	$(MAKE) -C eco views
 
+fct:
+	$(MAKE) -C eco/fct gds synth
+
+fct-views:
+	$(MAKE) -C eco/fct views
+
 signoff:
 	$(MAKE) -C flow clean
-	rm -rf build/eco
+	rm -rf build/eco build/fct
+	$(MAKE) -j2 --output-sync=target release-build fct-sources
+	$(MAKE) -C eco gds CPUS=6-11 ANTENNA_CPUS=12-14 ANTENNA_THREADS=3
+	$(MAKE) -j3 --output-sync=target signoff-release signoff-eco signoff-fct SIGNOFF_CPUS=0-3 SIGNOFF_JOBS=4
+
+release-build:
 	$(MAKE) -C flow eco views VC_COUNT=$(VC_COUNT) THREADS=$(RELEASE_THREADS) CPUS=$(RELEASE_CPUS)
-	$(MAKE) -j2 --output-sync=target signoff-release signoff-eco
+
+fct-sources:
+	$(MAKE) -C eco/fct sources synth formal CPUS=12-14 FORMAL_CPUS=12-14
 
 signoff-release:
 	status=0; \
@@ -60,9 +79,9 @@ signoff-release:
 
 signoff-eco:
 	status=0; \
-	$(MAKE) -C eco gds CPUS=$(ECO_CPUS) ANTENNA_CPUS=12-14 ANTENNA_THREADS=3 || status=1; \
+	$(MAKE) -C eco gds CPUS=$(ECO_CPUS) ANTENNA_CPUS=11-12 ANTENNA_THREADS=2 || status=1; \
 	$(MAKE) antenna-strict CHECK_DB=build/eco/7_eco.odb CHECK_GDS=build/eco/7_eco.gds CHECK_OUT=$(ECO_CHECK_OUT) \
-	  ANTENNA_CPUS=12-14 ANTENNA_THREADS=3 > build/eco/antenna_strict.log 2>&1 & \
+	  ANTENNA_CPUS=11-12 ANTENNA_THREADS=2 > build/eco/antenna_strict.log 2>&1 & \
 	antenna=$$!; \
 	taskset -c $(ECO_CPUS) signoff run signoff/spfi_chip_eco.toml -D result=build/eco -j $(ECO_JOBS) --out $(ECO_OUT) || status=1; \
 	$(MAKE) -C eco views CPUS=$(ECO_CPUS) VIEW_SIGNOFF_RUN=$(abspath $(ECO_OUT)) || status=1; \
@@ -70,4 +89,18 @@ signoff-eco:
 	  CHECK_OUT=$(ECO_CHECK_OUT) CHECK_CPUS=$(ECO_CPUS) || status=1; \
 	wait $$antenna || status=1; \
 	cat build/eco/antenna_strict.log; \
+	exit $$status
+
+signoff-fct:
+	status=0; \
+	$(MAKE) -C eco/fct gds synth CPUS=$(FCT_CPUS) || status=1; \
+	$(MAKE) antenna-strict CHECK_DB=build/fct/7_eco.odb CHECK_GDS=build/fct/7_eco.gds CHECK_OUT=$(FCT_CHECK_OUT) \
+	  ANTENNA_CPUS=13-14 ANTENNA_THREADS=2 > build/fct/antenna_strict.log 2>&1 & \
+	antenna=$$!; \
+	taskset -c $(FCT_CPUS) signoff run signoff/spfi_chip_eco_fct.toml -D result=build/fct -j $(FCT_JOBS) --out $(FCT_OUT) || status=1; \
+	$(MAKE) -C eco/fct views CPUS=$(FCT_CPUS) VIEW_SIGNOFF_RUN=$(abspath $(FCT_OUT)) || status=1; \
+	$(MAKE) own-checks CHECK_DB=build/fct/7_eco.odb CHECK_GDS=build/fct/7_eco.gds SIGNOFF_DIR=$(FCT_OUT) \
+	  CHECK_OUT=$(FCT_CHECK_OUT) CHECK_CPUS=$(FCT_CPUS) CHECK_DESIGN=build/fct/design.json || status=1; \
+	wait $$antenna || status=1; \
+	cat build/fct/antenna_strict.log; \
 	exit $$status
