@@ -1,8 +1,9 @@
 """Slack through every net whose extracted capacitance the ECO changed, before and after.
 
-Reads two whole sign-off runs, release 1.0's and the ECO's, each with its
-layout/final.odb and parasitics. Fails when a path through such a net misses
-its setup or hold check after the ECO.
+Reads two whole sign-off runs, the start's and the ECO's, each with its
+layout/final.odb and parasitics. Nets that only the ECO has are timed after it
+alone. Fails when a path through such a net misses its setup or hold check
+after the ECO, or when the ECO lost a net.
 """
 
 import argparse
@@ -58,7 +59,7 @@ def run(job):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--before", required=True, type=Path, help="release 1.0's sign-off run")
+    parser.add_argument("--before", required=True, type=Path, help="the start's sign-off run")
     parser.add_argument("--after", required=True, type=Path, help="the ECO's sign-off run")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--jobs", type=int, default=3)
@@ -67,16 +68,19 @@ def main():
 
     before = capacitances(arguments.before / "parasitics" / f"{CORNERS['slow']}.spef")
     after = capacitances(arguments.after / "parasitics" / f"{CORNERS['slow']}.spef")
-    if set(before) != set(after):
-        sys.exit("neighbour_slack: FAIL: the two extractions hold different nets")
+    lost = set(before) - set(after)
+    if lost:
+        sys.exit(f"neighbour_slack: FAIL: {len(lost)} nets of the start are not in the ECO's extraction")
+    added = sorted(set(after) - set(before))
     changed = sorted((name for name in before if abs(after[name] - before[name]) > 1e-6),
                      key=lambda name: -abs(after[name] - before[name]))
-    nets = arguments.out / "nets.txt"
-    nets.write_text("\n".join(database_name(name) for name in changed) + "\n")
-    print(f"neighbour_slack: {len(changed)} nets changed capacitance at the slow corner")
+    nets = {"before": arguments.out / "nets_before.txt", "after": arguments.out / "nets.txt"}
+    nets["before"].write_text("\n".join(database_name(name) for name in changed) + "\n")
+    nets["after"].write_text("\n".join(database_name(name) for name in changed + added) + "\n")
+    print(f"neighbour_slack: {len(changed)} nets changed capacitance at the slow corner, {len(added)} new nets")
 
     jobs = [(label, run_folder / "layout" / "final.odb", run_folder / "parasitics" / f"{CORNERS[corner]}.spef",
-             mode, corner, nets, arguments.out)
+             mode, corner, nets[label], arguments.out)
             for label, run_folder in (("before", arguments.before), ("after", arguments.after))
             for mode in MODES for corner in CORNERS]
     with ThreadPoolExecutor(arguments.jobs) as pool:
@@ -85,13 +89,13 @@ def main():
     misses = 0
     worst = {}
     print("net\tcap change (fF)\tcheck\tbefore\tafter\tmode and corner")
-    for name in changed:
+    for name in changed + added:
         key = database_name(name)
         for index, check in enumerate(("setup", "hold")):
             pairs = []
             for mode in MODES:
                 for corner in CORNERS:
-                    old = results[("before", mode, corner)][key][index]
+                    old = results[("before", mode, corner)].get(key, ("new", "new"))[index]
                     new = results[("after", mode, corner)][key][index]
                     if new != "-":
                         pairs.append((float(new), old, f"{mode} {corner}"))
@@ -100,7 +104,8 @@ def main():
             new, old, where = min(pairs)
             misses += new < 0
             worst[check] = min(worst.get(check, new), new)
-            print(f"{name}\t{after[name] - before[name]:+.3f}\t{check}\t{old}\t{new:.4f}\t{where}")
+            change = f"{after[name] - before[name]:+.3f}" if name in before else f"new {after[name]:.3f}"
+            print(f"{name}\t{change}\t{check}\t{old}\t{new:.4f}\t{where}")
     print(f"neighbour_slack: worst after the ECO, setup {worst.get('setup')} ns, hold {worst.get('hold')} ns")
     if misses:
         sys.exit(f"neighbour_slack: FAIL: {misses} checks miss after the ECO")

@@ -22,7 +22,7 @@ reason = "the new fct_owed register is a sink of the clk_core leaf clknet_leaf_8
 # owed flag and its next state (4), force (1), the five terms of the output
 # word's logic as it sees them (7, the ACK select term twice for its 14 loads),
 # and the pending ACK and NACK (4). Its nets are the 16 new ones, the 18 that
-# gain or lose a pin, and 11 whose Metal2 crossed the pins of a new cell where
+# gain or lose a pin, and 12 whose Metal1 or Metal2 lay over a new cell where
 # the cell replaced fillers. eco/fct/fct_route.py holds every other wire.
 [[goal]]
 figure = "cells_added"
@@ -42,4 +42,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 45
+max = 46

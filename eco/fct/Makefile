@@ -72,9 +72,21 @@ $(RESULT_DIR)/7_eco.odb: $(RESULT_DIR)/7_eco.inputs
 	cd $(FCT_DIR) && RESULT_DIR=$(RESULT_DIR) START_DB=$(RELEASE_DIR)/7_eco.odb \
 	  START_SCAN_REPORT=$(RELEASE_DIR)/3_place_scan.rpt ECO_OUT=$(RESULT_DIR)/7_eco \
 	  taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) -log $(RESULT_DIR)/7_eco.log fct_eco.tcl
-	cd $(FCT_DIR) && RESULT_DIR=$(RESULT_DIR) taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
-	  -python fct_route.py --db $(RESULT_DIR)/7_eco_placed.odb --nets $(RESULT_DIR)/7_eco_nets.txt \
-	  --cells $(RESULT_DIR)/7_eco_cells.txt --out $(RESULT_DIR)/7_eco > $(RESULT_DIR)/7_eco_route.log 2>&1
+	# A try that ends with status 3 found held wires too close to a new
+	# route and added their nets to the free list, and the next try
+	# routes from the placed database again with those nets left free
+	rm -f $(RESULT_DIR)/7_eco_free.txt $(RESULT_DIR)/7_eco_route_*.log
+	touch $(RESULT_DIR)/7_eco_free.txt
+	cd $(FCT_DIR) && for try in 1 2 3; do \
+	  RESULT_DIR=$(RESULT_DIR) taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    -python fct_route.py --db $(RESULT_DIR)/7_eco_placed.odb --nets $(RESULT_DIR)/7_eco_nets.txt \
+	    --cells $(RESULT_DIR)/7_eco_cells.txt --free $(RESULT_DIR)/7_eco_free.txt --out $(RESULT_DIR)/7_eco \
+	    > $(RESULT_DIR)/7_eco_route_$$try.log 2>&1; \
+	  status=$$?; \
+	  cp $(RESULT_DIR)/7_eco_route_$$try.log $(RESULT_DIR)/7_eco_route.log; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { echo "eco/fct: routing failed after try $$try (7_eco_route.log)"; exit 1; }
 	grep -q "^ECO: antenna violations after routing: 0$$" $(RESULT_DIR)/7_eco_route.log || \
 	  { echo "eco/fct: the ECO's nets break the antenna rules"; exit 1; }
 	test -f $(RESULT_DIR)/7_eco_drc.rpt && ! grep -q "violation type" $(RESULT_DIR)/7_eco_drc.rpt || \
@@ -99,12 +111,18 @@ views: $(RESULT_DIR)/7_eco.gds
 # Picture of the routed die, drawn as the earlier releases' were
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-image: $(RESULT_DIR)/7_eco.png
+IMAGE_LEFS := --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  --lef $(PLATFORM_LEF)/sg13g2_io.lef --lef $(PLATFORM_LEF)/bondpad_70x70.lef --lef $(SRAM_LEF) --lef $(PHY_LEF)
+image: $(RESULT_DIR)/7_eco.png $(RESULT_DIR)/7_eco_area.png
 
 $(RESULT_DIR)/7_eco.png: $(RESULT_DIR)/7_eco.odb
 	taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $(RESULT_DIR)/7_eco.def $@ --width 1200 \
-	  --show Metal5 TopMetal1 TopMetal2 --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	  --lef $(PLATFORM_LEF)/sg13g2_io.lef --lef $(PLATFORM_LEF)/bondpad_70x70.lef --lef $(SRAM_LEF) --lef $(PHY_LEF)
+	  --show Metal5 TopMetal1 TopMetal2 $(IMAGE_LEFS)
+
+# The ECO's cells beside dll_tx's output register, with the signal metals
+$(RESULT_DIR)/7_eco_area.png: $(RESULT_DIR)/7_eco.odb
+	taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $(RESULT_DIR)/7_eco.def $@ --width 900 \
+	  --show Metal2 Metal3 Metal4 Metal5 --area 3030 995 3140 1140 $(IMAGE_LEFS)
 
 # Proofs of the take bound and the FCT bounds on the patched copy
 include $(FCT_DIR)/formal.mk

@@ -20,6 +20,8 @@ router left as they were gets its own wire back.
 """
 
 import argparse
+import os
+import sys
 
 import odb
 from openroad import Design, Tech
@@ -28,6 +30,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True, help="the ECO's placed database")
 parser.add_argument("--nets", required=True, help="names of the nets to route, one a line")
 parser.add_argument("--cells", required=True, help="names of the new cells, one a line")
+parser.add_argument("--free", required=True,
+                    help="nets left to the router, one a line; the script adds the nets that a new route came too close to")
 parser.add_argument("--out", required=True, help="stem of the routed database, DEF and netlist")
 parser.add_argument("--margin-um", type=float, default=30.0, help="area around the nets' pins whose wires are held")
 args = parser.parse_args()
@@ -40,7 +44,7 @@ dbu = block.getDbUnitsPerMicron()
 
 
 def tcl(command):
-    design.evalTclString(command)
+    return design.evalTclString(command)
 
 
 tcl("source $::env(FLOW_DIR)/settings.tcl")
@@ -74,9 +78,44 @@ area = [area[0] - margin, area[1] - margin, area[2] + margin, area[3] + margin]
 print(f"fct_route: {len(routed)} nets, area {[value / dbu for value in area]} um")
 
 
-def wire_boxes(wire):
-    """Every rectangle of a wire, its vias' too, as (layer, x0, y0, x1, y1)."""
+layers_by_id = {layer.getId(): layer for layer in block.getTech().getLayers()}
+
+
+def patch_boxes(wire):
+    """The rectangle patches of a wire, which the path iterator leaves out.
+
+    Read from the wire's own opcodes: a path names its layer by its id, X and Y
+    set the point, and a patch is four operands relative to that point on the
+    path's layer.
+    """
     boxes = []
+    layer = None
+    x = y = None
+    index = 0
+    while index < wire.length():
+        opcode = wire.getOpcode(index) & 0x1F
+        data = wire.getData(index)
+        if opcode == 0:
+            layer = layers_by_id[data]
+        elif opcode in (1, 2, 13):
+            layer = None
+        elif opcode == 4:
+            x = data
+        elif opcode == 5:
+            y = data
+        elif opcode == 14:
+            if layer is None or x is None or y is None:
+                raise SystemExit(f"fct_route: a patch of {wire.getNet().getName()} follows no plain path")
+            offsets = [data] + [wire.getData(index + step) for step in (1, 2, 3)]
+            boxes.append((layer, x + offsets[0], y + offsets[1], x + offsets[2], y + offsets[3]))
+            index += 3
+        index += 1
+    return boxes
+
+
+def wire_boxes(wire):
+    """Every rectangle of a wire, its vias' and patches' too, as (layer, x0, y0, x1, y1)."""
+    boxes = patch_boxes(wire)
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -112,45 +151,124 @@ def crosses_cell(layer, x0, y0, x1, y1):
         x1 > left and x0 < right and y1 > bottom and y0 < top for left, bottom, right, top in cells)
 
 
-# Held wires
-held = []
-obstructions = []
-crossing = []
-for net in block.getNets():
-    wire = net.getWire()
-    if net.getName() in routed_names or net.isSpecial() or wire is None:
-        continue
-    boxes = wire_boxes(wire)
-    if not any(x1 >= area[0] and x0 <= area[2] and y1 >= area[1] and y0 <= area[3] for _, x0, y0, x1, y1 in boxes):
-        continue
-    if any(crosses_cell(*box) for box in boxes):
-        crossing.append(net.getName())
-        continue
-    for layer, x0, y0, x1, y1 in boxes:
-        obstructions.append(odb.dbObstruction_create(block, layer, x0, y0, x1, y1))
-    guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
-               guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
-    net.clearGuides()
-    wire.detach()
-    net.setSpecial()
-    held.append((net, wire, guides))
-print(f"fct_route: {len(held)} nets held as {len(obstructions)} obstructions")
-print(f"fct_route: {len(crossing)} nets over the new cells left to the router: {', '.join(crossing)}")
+class BoxIndex:
+    """Boxes by layer in 10 um buckets, each entered in every bucket within a distance of it."""
+
+    def __init__(self, boxes, distance):
+        self.size = 10 * dbu
+        self.distance = distance
+        self.buckets = {}
+        for layer, x0, y0, x1, y1 in boxes:
+            for key in self.keys(layer, x0 - distance, y0 - distance, x1 + distance, y1 + distance):
+                self.buckets.setdefault(key, []).append((x0, y0, x1, y1))
+
+    def keys(self, layer, x0, y0, x1, y1):
+        return [(layer.getName(), i, j) for i in range(x0 // self.size, x1 // self.size + 1)
+                for j in range(y0 // self.size, y1 // self.size + 1)]
+
+    def closer(self, layer, x0, y0, x1, y1, spacing):
+        """Whether a box of the index lies closer than spacing to this one, touching included."""
+        for key in self.keys(layer, x0, y0, x1, y1):
+            for u0, v0, u1, v1 in self.buckets.get(key, ()):
+                dx = max(0, u0 - x1, x0 - u1)
+                dy = max(0, v0 - y1, y0 - v1)
+                if dx * dx + dy * dy < spacing * spacing:
+                    return True
+        return False
+
 
 def shapes(wire):
     return sorted(set((layer.getName(), x0, y0, x1, y1) for layer, x0, y0, x1, y1 in wire_boxes(wire)))
 
 
-# Wires of the other nets, and a copy of each for the router
-kept = []
+def hold(free):
+    """Holds the wire of every net in the area but the ECO's and those in free."""
+    held = []
+    obstructions = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getName() in routed_names or net.getName() in free or net.isSpecial() or wire is None:
+            continue
+        boxes = wire_boxes(wire)
+        if not any(x1 >= area[0] and x0 <= area[2] and y1 >= area[1] and y0 <= area[3] for _, x0, y0, x1, y1 in boxes):
+            continue
+        for layer, x0, y0, x1, y1 in boxes:
+            obstructions.append(odb.dbObstruction_create(block, layer, x0, y0, x1, y1))
+        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                   guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
+        net.clearGuides()
+        wire.detach()
+        net.setSpecial()
+        held.append((net, wire, guides))
+    print(f"fct_route: {len(held)} nets held as {len(obstructions)} obstructions")
+    return held, obstructions
+
+
+def release(held, obstructions):
+    for obstruction in obstructions:
+        odb.dbObstruction_destroy(obstruction)
+    for net, wire, guides in held:
+        net.clearSpecial()
+        wire.attach(net)
+        # A net's guides are listed newest first
+        for layer, via_layer, box, congested, to_term, jumper in reversed(guides):
+            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide.setIsConnectedToTerm(to_term)
+            guide.setIsJumper(jumper)
+
+
+def keep_wires():
+    """Sets aside the wire of every net that is neither the ECO's nor held, and gives the net a copy."""
+    kept = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getName() in routed_names or net.isSpecial() or wire is None:
+            continue
+        boxes = shapes(wire)
+        wire.detach()
+        odb.dbWire_create(net).append(wire)
+        kept.append((net, wire, boxes))
+    return kept
+
+
+def restore_wires(kept):
+    """Gives each net its own wire back where the router left its shapes as they were."""
+    moved = []
+    for net, wire, boxes in kept:
+        copy = net.getWire()
+        if copy is not None and shapes(copy) == boxes:
+            odb.dbWire_destroy(copy)
+            wire.attach(net)
+        else:
+            odb.dbWire_destroy(wire)
+            moved.append(net.getName())
+    return moved
+
+
+def detailed_route(report):
+    # The detailed router takes the access points that the flow stored for
+    # every pin, and on writing its result it stops on those of the held
+    # nets' pins, for which it made none (a crash in dbITerm::setAccessPoint).
+    # It computes them again for every pin once they are removed.
+    for access_point in block.getAccessPoints():
+        odb.dbAccessPoint_destroy(access_point)
+    status = tcl(f"catch {{detailed_route -droute_end_iter $drt_end_iteration -output_drc {report} -verbose 1}}")
+    if status != "0":
+        raise SystemExit("fct_route: the detailed router stopped")
+
+
+# First pass
+crossing = []
 for net in block.getNets():
     wire = net.getWire()
-    if net.getName() in routed_names or net.isSpecial() or wire is None:
-        continue
-    boxes = shapes(wire)
-    wire.detach()
-    odb.dbWire_create(net).append(wire)
-    kept.append((net, wire, boxes))
+    if net.getName() not in routed_names and not net.isSpecial() and wire is not None:
+        if any(crosses_cell(*box) for box in wire_boxes(wire)):
+            crossing.append(net.getName())
+print(f"fct_route: {len(crossing)} nets over the new cells left to the router: {', '.join(crossing)}")
+free = [line.strip() for line in open(args.free) if line.strip()]
+print(f"fct_route: {len(free)} nets left to the router by an earlier try: {', '.join(free)}")
+held, obstructions = hold(set(crossing) | set(free))
+kept = keep_wires()
 
 # The incremental global router routes only the nets that it sees made, so
 # each net to route is made again under it with its pins moved across, and
@@ -168,38 +286,43 @@ for net in routed:
     odb.dbNet_destroy(net)
     copy.rename(name)
     remade.append(copy)
-
 tcl("global_route -end_incremental")
 
-# The detailed router takes the access points that the flow stored for every
-# pin, and on writing its result it stops on those of the held nets' pins,
-# for which it made none (a crash in dbITerm::setAccessPoint). It computes
-# them again for every pin once they are removed.
-for access_point in block.getAccessPoints():
-    odb.dbAccessPoint_destroy(access_point)
-tcl(f"detailed_route -droute_end_iter $drt_end_iteration -output_drc {args.out}_drc.rpt -verbose 1")
+detailed_route(f"{args.out}_drc.rpt")
+release(held, obstructions)
+moved = set(restore_wires(kept))
 
-# Held wires back
-for obstruction in obstructions:
-    odb.dbObstruction_destroy(obstruction)
-for net, wire, guides in held:
-    net.clearSpecial()
-    wire.attach(net)
-    # A net's guides are listed newest first
-    for layer, via_layer, box, congested, to_term, jumper in reversed(guides):
-        guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
-        guide.setIsConnectedToTerm(to_term)
-        guide.setIsJumper(jumper)
-moved = []
-for net, wire, boxes in kept:
-    copy = net.getWire()
-    if copy is not None and shapes(copy) == boxes:
-        odb.dbWire_destroy(copy)
-        wire.attach(net)
-    else:
-        odb.dbWire_destroy(wire)
-        moved.append(net.getName())
-print(f"fct_route: {len(kept) - len(moved)} other nets keep their wires, {len(moved)} moved: {', '.join(moved)}")
+print(f"fct_route: {len(moved)} other nets moved: {', '.join(sorted(moved))}")
+
+lost = [net.getName() for net in block.getNets() if not net.isSpecial() and net.getWire() is None
+        and net.getITermCount() + net.getBTermCount() > 1]
+if lost:
+    raise SystemExit(f"fct_route: {len(lost)} nets have no wire: {', '.join(lost[:20])}")
+
+# Spacing to other wires
+# A held shape that the obstructions missed lets a new route come closer
+# than the layer's spacing. Each net with such a wire is written to the free
+# list, and the next try leaves it to the router.
+spacings = {f"Metal{index}": block.getTech().findLayer(f"Metal{index}").getSpacing() for index in range(1, 6)}
+eco_boxes = [box for net in remade for box in wire_boxes(net.getWire()) if box[0].getName() in spacings]
+index = BoxIndex(eco_boxes, max(spacings.values()))
+close = set()
+for net in block.getNets():
+    wire = net.getWire()
+    if net.getName() in routed_names or net.isSpecial() or wire is None:
+        continue
+    for layer, x0, y0, x1, y1 in wire_boxes(wire):
+        if layer.getName() in spacings and index.closer(layer, x0, y0, x1, y1, spacings[layer.getName()]):
+            close.add(net.getName())
+            break
+if close:
+    with open(args.free, "a") as handle:
+        handle.write("".join(f"{name}\n" for name in sorted(close)))
+    print(f"fct_route: {len(close)} nets closer to a new route than their layer's spacing: {', '.join(sorted(close))}")
+    sys.stdout.flush()
+    os._exit(3)
+print("fct_route: no wire closer to a new route than its layer's spacing")
+
 unrouted = [net.getName() for net in remade if net.getWire() is None]
 if unrouted:
     raise SystemExit(f"fct_route: not routed: {', '.join(unrouted)}")
