@@ -248,10 +248,92 @@ Faults found later
        invariants that allow two due VCs. With the real ``lane_tx`` in place of
        its rate, waits of 19 cycles are reached and a take within 24 is
        undecided after 40 minutes. No upper bound on the take is proved
-       (specification, dll_tx pipeline). The RTL is frozen and meets the link's
-       requirement in every bench run, so nothing was changed. The
-       counterexample needs the takes in step with the scan, which the far-end
-       model does not steer, so it is not a bench case.
+       (specification, dll_tx pipeline). The RTL of releases 1.0 and 1.1 is
+       frozen and meets the link's requirement in every bench run, so it was
+       not changed. The counterexample needs the takes in step with the scan,
+       which the far-end model does not steer, so it is not a bench case.
+       Release 1.2 bounds the take with the ``fct_owed`` flag in ``dll_tx``'s
+       output register, which makes the load after one that passed over an
+       offered FCT take that FCT. A waiting FCT is then taken within 12 core
+       cycles, and the bounds are 33, 537 and 549 cycles.
      - proofs ``due``, ``resend`` and ``change`` (``make formal``), bench
        ``credits`` (one-word drain: nine batches of 135 one-word packets on
-       every VC, longest FCT wait at the far end 640 ns of 856 ns)
+       every VC, longest FCT wait at the far end 640 ns of 856 ns); release
+       1.2: the take and the three bounds at W = 12 (``make -C eco/fct
+       formal``)
+
+Release 1.2
+-----------
+
+These four faults were found in the plan of the release 1.2 change, the
+``fct_owed`` flag, by reading it against the specification, the ``dll_tx`` RTL,
+the proofs and the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - FCT A is taken and FCT B is offered. A frame word goes first under the
+       every-other-word rule, and then an ACK. With the flag set only by ACK
+       and NACK loads, B left at the third load, and the take bound was 14
+       cycles rather than 12.
+     - medium
+     - The flag is set by any load that passes over an offered FCT, frame
+       words included. B leaves at the second load, FCTs still take at most
+       every other word, and W = 12.
+     - the take proof at W = 12 on the patched ``dll_tx`` and its
+       refutation at W = 11 (``make -C eco/fct formal``); bench ``credits``,
+       whose twelve far-end link restarts stream frame words between FCTs
+       with ACKs waiting and hold the FCT takes to the bound at the pins. That
+       check fails on release 1.1's RTL (21 errors) and on the flag never
+       set, but it judges an FCT only while its scan position is known, and
+       by the time frame words reach the output register too few VCs are
+       still due for that. It therefore never judges a frame word passing an
+       offered FCT, and the flag set by ACK and NACK loads alone passes the
+       bench. Only the take proof catches that fault.
+   * - E2
+     - An ECO level that includes the configuration of ``spfi_chip``, as
+       release 1.1's level does, takes its design, which names rtl/. With
+       ``fct_owed`` set and an ACK and an FCT waiting, the ECO netlist loads
+       the FCT and the frozen RTL the ACK, so ``rtl`` fails, and the bench,
+       coverage and mutants judge the unpatched design.
+     - medium
+     - ``make -C eco/fct sources`` writes the level's own design file, which
+       names the patched copy and its bench. The settings that the levels
+       share are in an include that names no design.
+     - the whole sign-off run of ``spfi_chip_eco_fct`` (``equiv``, ``rtl``,
+       bench, coverage and mutants on the patched copy)
+   * - E3
+     - A new register breaks release 1.1's frozen ``logic``, ``netlist`` and
+       ``base_layers`` and the clock tree's sinks. The routed database has no
+       free sites, because the flow ends with filler and decap cells, so a
+       new cell replaces a filler and ``placement`` fails.
+     - medium
+     - The frozen table keeps ports, pins, pin order, outline, placement and
+       the clock tree, with an ``except`` and its reason for the new
+       register, whose clock leaf gains a sink. Removed fillers do not count
+       as start cells. Goals bound the cells added, the cells moved (none)
+       and the nets rerouted.
+     - the ``frozen`` check and the ECO goals in the whole sign-off run of
+       ``spfi_chip_eco_fct``
+   * - E4
+     - The ACK leaves ``dll_rx`` a cycle later than the first ACK latency
+       table gave, so the base is 22.5 cycles, not 21.5. With one FCT ahead it
+       is 24.4, 27.4 with both pointer crossings at their bound, and 29.3 with
+       a lane alignment word ahead as well, under one PHY cycle from the 30
+       allowed. (The finding gave 27.3 and 29.2, adding to the rounded 24.4.)
+     - low
+     - The ACK latency table is corrected (specification, ACK latency). The
+       bench keeps its limit of 30 cycles.
+     - bench ``ack_latency`` on release 1.2, with 32 more trials in which
+       a one-word frame on another VC brings an FCT word just ahead of the
+       measured ACK. The worst of them, 19 core cycles, is the run's figure.
+       Release 1.1's RTL gives the same figure, because that FCT was loaded
+       before the ACK request arrived. With nothing queued an owed FCT
+       ahead of an ACK could not be reached at the pins.

@@ -100,10 +100,15 @@ to the CPUs in ``CPUS`` (default 0-5), so that a run repeats exactly at a fixed
 thread count, given that no script orders objects by their addresses (the
 tree stage did until commit b5a3505; see Clock trees and repair).
 ``make signoff`` at the top rebuilds release 1.0 from a clean result folder to
-its hand-off views at twelve threads, the count of its own build. Release
-1.0's sign-off and own checks then run on CPUs 0 to 5, and beside them the
-antenna ECO of release 1.1 (see Antenna ECO), its views, its sign-off, the
-strict antenna check and the own checks of scripts/checks.mk on its database.
+its hand-off views at twelve threads, the count of its own build, and beside it
+writes release 1.2's patched copy, synthesizes it and runs its proofs on CPUs
+12 to 14. The antenna ECO of release 1.1 (see Antenna ECO) follows, after the
+strict antenna check on release 1.0's GDS. The three levels' sign-off runs then
+go side by side, each on its own CPUs: release 1.0's with its own checks, and
+release 1.1's and release 1.2's each with its views, the strict antenna check
+and the own checks of scripts/checks.mk on its database. Release 1.2's ECO (see
+Functional ECO) runs on release 1.1's database at its own fixed count of four
+threads before its sign-off.
 
 Die and core
 ------------
@@ -494,6 +499,91 @@ hand-off views there. The level ``spfi_chip_eco`` (signoff/spfi_chip_eco.toml)
 judges it with every setting of ``spfi_chip`` and holds it to release 1.0 in
 a [frozen] table, run as ``signoff run signoff/spfi_chip_eco.toml -D
 result=build/eco``. The nets and their ratios are in runs/eco_antenna.rst.
+
+Functional ECO (release 1.2)
+----------------------------
+
+Release 1.2 adds the ``fct_owed`` register to ``dll_tx``'s output register
+(specification, dll_tx pipeline) as a gate-level change on release 1.1's routed
+database (build/eco/7_eco.odb). The RTL change is eco/fct/rtl.patch, and
+``make -C eco/fct sources`` applies it, with the bench and proof patches, to a
+copy of rtl/, tb/ and formal/ in build/fct/src. The level's design file
+build/fct/design.json names that copy.
+
+Synthesis folds the output register's priority into each bit of the output
+word, so there is no select net to move. eco/fct/fct_eco.tcl changes what
+that logic sees instead. While an FCT is owed and offered (``force``), the
+word logic reads the ACK request, the NACK request and ``last_fct`` as 0, and
+it then loads the FCT as release 1.1 would with nothing else waiting. The ACK
+and NACK pending flags keep reading the true requests, and each gets one gate
+that keeps its request when ``force`` took the load. The script finds each
+cell it edits by its name and checks its cell type and the nets on its pins,
+so it stops on any other database. It adds one scan flop and 15 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - function
+   * - 1 sg13g2_sdfrbpq_1
+     - ``fct_owed``, with ``last_fct``'s reset and scan enable
+   * - 4
+     - ``force`` and the flag's next state
+   * - 7
+     - the ACK request, ACK select (two copies, for its 14 loads), ACK or
+       stop, the load without ACK, the NACK request and ``last_fct``, as the
+       word logic sees them
+   * - 4
+     - the pending ACK and NACK
+
+The flop follows ``last_fct`` on its scan chain, so ``last_fct`` shifts into
+it and it drives the hold buffer that ``last_fct`` drove. It is clocked from the nearest leaf of the clk_core tree with
+fewer than eight sinks. Each new cell takes the place of a run of abutting
+fillers of exactly its width, the run nearest the centre of the cells it
+connects to, so no other cell moves and no gap needs new fill.
+
+eco/fct/fct_route.py routes the 34 nets that are new or gained or lost a pin.
+The detailed router otherwise reroutes any net whose wires lie near a new
+route, so the script holds every other net with a wire within 30 um of the
+change. Each held wire is copied into routing obstructions, and the net is set
+aside as special with its wire and guides removed, which both routers skip.
+The incremental global router and the detailed router then route the ECO's
+nets, the obstructions are removed and every held wire and guide is put back.
+Two things needed more than that:
+
+* The new cells stand where fillers were, and the flow had laid Metal2 across
+  the fillers. Held wires over a new cell left some of its pins with no
+  access, and the router stalled at about 20 shorts and spacing faults against
+  the obstructions. Nets with Metal1 or Metal2 over a new cell are therefore not
+  held (27 nets), and the router moved 12 of them.
+* The router writes back every wire in its own encoding, and release 1.1's
+  hand-drawn antenna repairs do not share it, so those four nets read as
+  rerouted although no shape moved. Every other net that is not held now
+  routes on a copy of its wire, and gets its own wire back when the router
+  left its shapes as they were.
+
+* OpenDB's wire path iterator leaves out the router's rectangle patches, so
+  at first the held wires' patches were not copied into obstructions, and
+  two new routes ended 0.125 um from a patch on Metal2, which sign-off's
+  routing check found. The script now reads the patches from the wire's own
+  opcodes. After routing it also looks for any wire of another net closer to
+  a new route than its layer's spacing. It adds such nets to a free list and
+  stops with status 3, and eco/fct/Makefile routes again from the placed
+  database with those nets left to the router, up to three tries.
+
+The detailed router also stops on writing its result (a crash in
+``dbITerm::setAccessPoint``) when it keeps the flow's stored access points,
+because it makes none for the held nets' pins, so the script removes them and
+the router computes them again. The script fails on any antenna violation, on
+any violation the router leaves and on any net left without a wire. The
+flow's GDS script fills and streams the result as in release 1.1.
+
+``make fct`` runs the ECO, its GDS and the synthesis of the patched copy into
+build/fct, and ``make fct-views`` writes its views. The level
+``spfi_chip_eco_fct`` judges it with the settings that every level shares
+(signoff/spfi_chip_common.toml) and holds it to release 1.1 in a [frozen]
+table, run as ``signoff run signoff/spfi_chip_eco_fct.toml -D
+result=build/fct``.
 
 GDS
 ---

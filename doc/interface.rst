@@ -220,6 +220,76 @@ core cycles (about one link word time) and falls by 256 for each word of a frame
 that it sends (payload, SOF and EOF), and the VC is within its reservation while the account is
 positive. The account is held between -65536 and +65536, about four long frames.
 
+Link word order
+---------------
+
+The chip sends one link word per PHY cycle. ``lane_tx`` inserts idle and
+alignment words of its own, and every other word comes from ``dll_tx``, which
+chooses the next word whenever ``lane_tx`` can take one. It takes the first
+word in this order that is waiting and meets its condition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - word
+     - condition
+   * - 1
+     - link restart
+     - the link is not in run
+   * - 2
+     - owed FCT
+     - the word before was chosen while this FCT was waiting
+   * - 3
+     - ACK
+     -
+   * - 4
+     - NACK
+     -
+   * - 5
+     - FCT
+     - the word before was not an FCT, or no frame word is waiting
+   * - 6
+     - frame word (SOF, payload or EOF, in frame order)
+     -
+
+Where words meet, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words waiting
+     - sent first
+     - the others
+   * - ACK or NACK, and an FCT that is not owed
+     - the ACK or NACK
+     - the FCT is owed and is sent next, ahead of any ACK, NACK or frame word
+   * - ACK or NACK, and an owed FCT
+     - the FCT
+     - the ACK or NACK waits one word
+   * - ACK and NACK
+     - the ACK
+     - the NACK is sent next, unless an ACK of its own or a later number
+       withdrew it (specification, link protocol)
+   * - ACK or NACK, and a frame word
+     - the ACK or NACK
+     - the frame word waits, even inside a frame
+   * - FCT and a frame word, the word before not an FCT
+     - the FCT
+     - the frame word waits one word
+   * - FCT and a frame word, the word before an FCT
+     - the frame word
+     - the FCT is owed and is sent next
+   * - any word, with the link not in run
+     - link restart words
+     - no ACK, NACK, FCT or frame word is sent, and waiting ACKs and NACKs
+       are dropped
+
+A waiting FCT is therefore sent at the second ``dll_tx`` word at most, and
+while frame words wait no two FCTs follow one another. Releases 1.0 and 1.1
+have no owed FCT, so an ACK or NACK goes ahead of a waiting FCT every time, and
+the FCT waits for as long as ACKs and NACKs keep coming.
+
 Requests that meet
 ------------------
 
@@ -240,8 +310,8 @@ Requests that meet
        arrives after the core leaves reset is carried out
    * - link reset bit set while a restart from the far end is in progress
      - this end enters the request state, clearing its link state again
-   * - an ACK and a NACK both waiting to be sent
-     - the ACK goes first, then the NACK
+   * - ACK, NACK, FCT and frame words waiting to be sent
+     - the order under link word order above
    * - ACK and NACK words received back to back
      - handled in arrival order
    * - two or more VCs eligible when a frame may start

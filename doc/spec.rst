@@ -395,7 +395,8 @@ when it is empty or ``lane_tx`` takes its word.
 There are two bypasses. The EOF takes its CRC-16 at F1 rather than F0, so a new
 frame's EOF follows its last payload word without a gap. An ACK or NACK request
 (``send_ack``, ``send_nack``) is loaded into the output register in the cycle it
-arrives when the register is free, and is otherwise held until it is.
+arrives when the register is free and no FCT is owed, and is otherwise held
+until it is taken.
 
 No other forwarding is needed, because F0 never reads a table entry in the
 cycle that writes it. A resend of the frame just finished starts at the earliest
@@ -409,25 +410,73 @@ finished, even when an ACK frees it meanwhile. Because a slot is reused only by
 a new frame, and a new frame starts only after the resend has issued its last
 read, the data sent is still the frame's own.
 
-The output register takes, in order of priority: a link restart word while the
-link is not in run, an ACK, a NACK, a waiting FCT when the word before was not
-an FCT, the head of the frame queue, and a waiting FCT. FCTs therefore take at
-most every other word when frames stream. The FCT scheduler visits one VC a
-cycle and sends the VC's count when it differs from the last one sent or when
-the VC is due, which happens to every VC in turn within 512 core cycles and to
-all of them when the handshake completes. While any VC is due, only due VCs are
-sent, so VCs whose counts change every few cycles cannot hold back a due FCT.
-A VC falls due once in each rotation of 504 core cycles at nine VCs (56
-cycles a turn).
+At each load the output register takes the first word in this order that is
+waiting and meets its condition:
 
-The FCT timing is proved on ``dll_fct`` with SymbiYosys (``make formal``) for
-an output register that takes a waiting FCT within 32 core cycles while the
-lanes run. A due FCT then leaves within 2 x 32 + 9 = 73 cycles, before a third
-VC falls due 112 cycles after the first, so at most two VCs are due at once,
-and the proofs' invariants rest on that. A probe bound into the twelve bench
-runs outside the bench (``make -C formal probe``) measured at most 6 cycles
-over 7,557 FCTs taken while the link was up. While the lanes restart or are
-cleared no word leaves, and the bounds below restart with them.
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - word
+     - condition
+   * - 1
+     - link restart
+     - the link is not in run
+   * - 2
+     - FCT
+     - ``fct_owed`` is set
+   * - 3
+     - ACK
+     -
+   * - 4
+     - NACK
+     -
+   * - 5
+     - FCT
+     - the last word loaded was not an FCT, or the frame queue is empty
+   * - 6
+     - head of the frame queue
+     -
+
+Row 5 is the every-other-word rule, which keeps FCTs to at most every other
+word while frames stream. ``fct_owed`` is set by any load that passes over an
+offered FCT (``fct_passed``, an ACK, NACK or frame word taken while
+``fct_ready`` is high). It is cleared when the FCT is taken, at reset and at a
+link clear (``clear_now``). A waiting FCT is therefore taken at the second load
+at most, because the first load either takes it or sets the flag. An FCT load
+clears the flag, so the flag is set only while the last word loaded was not an
+FCT, and row 2 keeps the every-other-word rule as well. A link restart word
+never passes over an FCT, because ``dll_fct`` offers nothing outside run.
+
+For example, FCT A is taken and FCT B is offered before the next load. A frame
+word goes first under row 5 and sets the flag. An ACK request then arrives, but
+B is taken at the next load and the ACK follows it.
+
+The FCT scheduler visits one VC a cycle and sends the VC's count when it differs
+from the last one sent or when the VC is due, which happens to every VC in turn
+within 512 core cycles and to all of them when the handshake completes. While
+any VC is due, only due VCs are sent, so VCs whose counts change every few
+cycles cannot hold back a due FCT. A VC falls due once in each rotation of 504
+core cycles at nine VCs (56 cycles a turn).
+
+At a link clear the stages, the frame queue and the output register are emptied.
+A packet that ``tx_buffer`` is streaming is read to its end and dropped, so
+that ``tx_buffer`` finishes its read.
+
+An ACK leaves ``dll_rx`` three core cycles after the EOF's ``rx_word``. The
+third cycle lets ``frame_overrun`` include the frame's last payload word before
+the frame is committed. With no FCT owed, ``dll_tx`` adds one cycle, so the ACK
+reaches ``lane_tx`` four core cycles after its EOF leaves ``lane_rx``.
+
+FCT bounds
+^^^^^^^^^^
+
+The FCT timing is proved on ``dll_fct`` with SymbiYosys for an output register
+that takes a waiting FCT within W core cycles while the lanes run. A due FCT
+then leaves within 2W + 9 cycles. The proofs' invariants allow at most two VCs
+due at once, which holds while 2W + 9 stays below the 112 cycles after which a
+third VC falls due. While the lanes restart or are cleared no word leaves, and
+the bounds below restart with them.
 
 The proofs leave the counts free, so that any VC may appear changed in any
 cycle and the bounds hold for every drain. The register banks' clock gates
@@ -438,35 +487,52 @@ at once, is not covered. Once it is over, the proofs give:
    :header-rows: 1
 
    * - bound
-     - core cycles
+     - release 1.2 (W = 12)
+     - releases 1.0 and 1.1 (W = 32)
+   * - a waiting FCT is taken
+     - within 12 core cycles, proved
+     - within 32 core cycles, assumed and not proved
    * - a due VC's FCT is taken after it falls due
+     - at most 33 (2W + 9)
      - at most 73
    * - FCTs of one VC are taken apart
-     - at most 577, inside the 1024 that the link requires
+     - at most 537 (2W + 513), inside the 1024 that the link requires
+     - at most 577
    * - a changed count is carried by an FCT taken after the change
+     - at most 549 (3W + 513)
      - at most 609
 
-For a take within W cycles the three bounds are 2W + 9, 2W + 513 and
-3W + 513, as long as 2W + 9 stays below 112. The same proofs give 41, 545 and
-561 at W = 16, and 55, 559 and 582 at W = 23.
+``make -C eco/fct formal`` proves the take and the three bounds at W = 12 on
+the patched copy of release 1.2. ``make formal`` proves the bounds at W = 32.
 
 A changed count usually leaves within about 8 x ``VC_COUNT`` cycles, once the
 scan reaches its VC, but that is not a bound. When the takes fall into step
 with the scan, a changed VC is passed over until it falls due. The proof of
 a 72-cycle bound fails with takes within 6 cycles and a count change every 8
-cycles, the drain's fastest, at 73 cycles.
+cycles, the drain's fastest, at 73 cycles (``make formal``, task
+``change72``). Takes within 6 cycles are also takes within 12, so the 72-cycle
+bound fails in release 1.2 too.
 
-The take itself is checked on the data link layer as a whole (``make -C formal
-take``). ``dll_rx`` feeds ``dll_tx`` as on the chip, ``dll_fct`` may offer an
-FCT in any cycle, the retry SRAM's read data are free and the register banks
-are modelled as enables. The lanes enter as rates against the PHY cycles that
-fall in each core cycle (25 PHY cycles to 48 core cycles, each 16 ns give or
-take 1/3 ns). Over every run of up to 20 core cycles while the lanes are up,
-the rates bound the words of ``lane_rx`` ahead of the PHY cycles and the ready
-cycles of ``lane_tx`` behind them. Each rate is proved on its lane module with
-both clocks running. A bound on ``tx_ready`` alone would not do, because ACKs
-that arrive in each of the cycles in which ``lane_tx`` is ready would hold an
-FCT back for ever. The rate of received frames is what leaves room for FCTs.
+FCT take
+^^^^^^^^
+
+While ``tx_word`` holds a word, the output register loads only in cycles in
+which ``lane_tx`` is ready, so the take bound is the time that ``lane_tx``
+needs for two ready cycles. The lanes enter the proofs as rates against the
+PHY cycles that fall in each core cycle (25 PHY cycles to 48 core cycles, each
+16 ns give or take 1/3 ns). Over every run of up to 20 core cycles while the
+lanes are up, the rates bound the ready cycles of ``lane_tx`` behind the PHY
+cycles and the words of ``lane_rx`` ahead of them. Each rate is proved on its
+lane module with both clocks running.
+
+Twelve core cycles (100 ns) hold at least six PHY cycles even at 16 1/3 ns,
+and the ready cycles of ``lane_tx`` fall at most four behind them, so every run
+of 12 cycles has two ready cycles and W = 12. Eleven cycles may hold only five
+PHY cycles and one ready cycle. The take is proved on ``dll_tx`` with the ready
+rate of ``lane_tx`` as an assumption, beside the ``lane_rx`` word rate and the
+assumptions listed below, which the model of release 1.1's attempts already
+had. The flag makes the bound follow from the ready rate alone, but the model
+still drives ``dll_rx`` under them.
 
 ``lane_tx`` is ready while its FIFO has room as the core half sees it. In
 steady traffic the FIFO stays full. Each word that the PHY half reads frees an
@@ -486,52 +552,15 @@ flight.
    * - property
      - value
      - result
-   * - words from ``lane_rx`` ahead of the PHY cycles
-     - at most 2
-     - proved on the lane FIFO, with the two output registers of
-       ``lane_deskew`` modelled rather than read from the RTL
    * - ready cycles of ``lane_tx`` behind the PHY cycles
      - at most 4 in a run that starts in the first two cycles after the lanes
        come up, and 3 in any later run
      - proved by k-induction (60 steps of either clock). Each figure one
        lower fails from a realignment with seven words in the FIFO.
-   * - wait of an FCT with no NACK
-     - 16 cycles reached
-     - a take within 16 refuted
-   * - wait of an FCT with NACKs
-     - 23 cycles reached
-     - a take within 23 refuted in 17 minutes, and within 22 in 7 minutes,
-       which the make target checks
-   * - upper bound on the wait
-     - none proved
-     - abc pdr undecided after 30 minutes on a take within 32 with NACKs
-   * - wait of an FCT, with the real ``lane_tx`` in place of its rate
-     - 19 cycles reached after a realignment with seven words in the FIFO
-     - takes within 16, 18 and 19 refuted (``make -C formal take_lane``).
-       No wait of 20 found to step 53 of the two-clock model (about 26 core
-       cycles). A take within 24 from reset is undecided after 40 minutes of
-       k-induction at depth 66
-
-In the traces the lanes come up at once and ACK or NACK requests land on
-every cycle in which ``lane_tx`` is ready. Under the rates the take needs at
-least 17 cycles with no NACK and 24 with NACKs, so a take within 16 does not
-follow, and the FCT proofs are run for takes within 32. No upper bound is
-proved, so the FCT bounds above hold only while the take stays within 32
-cycles.
-
-The rates look at windows of 20 cycles, so the ready cycles they allow can
-fall further behind the PHY reads from one window to the next. The
-``take_lane`` proof therefore drives the real ``lane_tx``, FIFO and clock
-gates from ``dll_tx``, with ``dll_rx`` in front, under both clocks. It leaves
-``dll_rx``'s CRC-16, its two sequence compares, the frame-queue count, the FCT
-source's ready and the handshake's acceptance free, which can only add
-behaviour. The longest wait found there is 19 cycles. The lanes realign with
-seven words in the FIFO and the first read takes six cycles to reach the core
-half. The word loaded before the loss was an FCT, so the first ready cycle
-goes to a queued frame word, and the next six ready cycles, every other
-cycle, go to ACKs and NACKs. The two-clock model needs about two solver steps
-for each core cycle, and a take within 24 needs a depth of 66, where
-k-induction did not finish in 40 minutes.
+   * - words from ``lane_rx`` ahead of the PHY cycles
+     - at most 2
+     - proved on the lane FIFO, with the two output registers of
+       ``lane_deskew`` modelled rather than read from the RTL
 
 These assumptions are not proved:
 
@@ -549,23 +578,20 @@ These assumptions are not proved:
   described above. That this state is reached is argued, not traced from
   reset.
 
-The rates look at 20 cycles at a time and let ready cycles and words bunch
-anywhere inside them, while the real FIFO paces them to the PHY reads. In the
-22-cycle wait, for example, ``lane_tx`` is ready 9 times in the 27 cycles
-before the lanes drop, against 14 PHY cycles. By the argument above its FIFO
-would owe at most four over that stretch and be ready at least 10 times. A wait
-found under the rates may therefore be longer than any that the chip can
-show.
+Releases 1.0 and 1.1
+^^^^^^^^^^^^^^^^^^^^
 
-At a link clear the stages, the frame queue and the output register are emptied.
-A packet that ``tx_buffer`` is streaming is read to its end and dropped, so
-that ``tx_buffer`` finishes its read.
-
-An ACK leaves ``dll_rx`` three core cycles after the EOF's ``rx_word``, one cycle
-later than the plan's ACK latency budget allows for the receive checks. The
-extra cycle lets ``frame_overrun`` include the frame's last payload word before
-the frame is committed. ``dll_tx`` adds one cycle, so the ACK reaches ``lane_tx``
-four core cycles after its EOF leaves ``lane_rx``.
+Releases 1.0 and 1.1 have no ``fct_owed`` flag and no row 2, so a waiting ACK
+or NACK goes ahead of a waiting FCT at every load. ACKs that arrive in each
+ready cycle of ``lane_tx`` would then hold an FCT back for ever, so their take
+rests on the rate of received frames as well (the ``lane_rx`` rate above, with
+far-end frames of at least three words). That take is not proved. Under the
+rates (``make -C formal take``) waits of 16 cycles without NACKs and 23 with
+NACKs are reached, and with the real ``lane_tx`` (``make -C formal
+take_lane``) 19. A take within 32 under the rates and one within 24 with the
+real ``lane_tx`` were left undecided. Their FCT bounds therefore hold only
+while the take stays within 32 cycles. ``make -C eco/fct formal`` also refutes
+a take within 12 on their ``dll_tx``.
 
 Model results
 ~~~~~~~~~~~~~
@@ -1025,6 +1051,10 @@ it as core cycles per 100 words (at most 256).
 The host port is the bottleneck. A 32-word packet costs 65 halfwords, which still
 gives 49.2 Mwords/s.
 
+The ``fct_owed`` flag of release 1.2 changes the order of the words that
+``dll_tx`` sends but adds none, and FCTs still take at most every other word,
+so the link row stands. The bench's ``workload`` run measures the throughput.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 
@@ -1079,7 +1109,7 @@ lanes aligned and nothing queued.
    * - FIFO read, deskew, destripe
      - 3
    * - end word CRC check, sequence check, ACK request
-     - 2
+     - 3
    * - ACK word into the TX stream, write into the TX FIFO
      - 2
    * - write pointer synchronized into phy_clk (2 flops and phase)
@@ -1087,10 +1117,37 @@ lanes aligned and nothing queued.
    * - FIFO read, encode, output register (1 phy_clk cycle)
      - 1.92
    * - total
-     - 21.5
+     - 22.5
 
-With both pointer crossings at their 8.333 ns bound the total is 24.4 cycles.
-The bench measures the figure at the PHY model's pins.
+The receive checks take three cycles (see dll_tx pipeline). Three things can
+add to the total. An FCT can go ahead of the ACK in the output register, either
+loaded just before the ACK request arrives or, in release 1.2 only, owed when
+both wait, and ``lane_tx`` can insert an alignment word ahead of it, each for
+one PHY cycle (1.92 core cycles). A pointer crossing at its 8.333 ns bound
+can take one more cycle of the clock that it enters, which is 1 core cycle into
+clk_core and 1.92 into phy_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - core cycles
+   * - nothing ahead of the ACK, worst phase
+     - 22.5
+   * - one FCT ahead
+     - 24.4
+   * - one FCT ahead, both pointer crossings at their bound
+     - 27.4
+   * - one FCT and one alignment word ahead, both crossings at their bound
+     - 29.3
+
+The last case leaves 0.7 of the 30 cycles, less than one PHY cycle, so the
+budget has no room for a further word ahead of the ACK. Releases 1.0 and 1.1
+never load an FCT ahead of a waiting ACK, but an FCT loaded just before the
+request costs the same PHY cycle, so the table holds for them too. The bench's
+``ack_latency`` run measures the figure at the PHY model's pins. Its worst
+trial has an FCT word just ahead of the ACK and gives 19 core cycles on
+releases 1.1 and 1.2.
 
 Reset lengths
 ~~~~~~~~~~~~~

@@ -3,19 +3,21 @@
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 
 # Views of the corner
+# The standard cells' views are the flow's and sign-off's, from the platform
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_cell RM_IHPSG13_2P_512x32_c2_bm_bist
 switch $::env(CORNER) {
   slow {
     set libraries [list \
-      $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+      $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
       $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
       $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib \
       $project_dir/views/serdes_phy_slow.lib]
   }
   fast {
     set libraries [list \
-      $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+      $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
       $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
       $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib \
       $project_dir/views/serdes_phy_fast.lib]

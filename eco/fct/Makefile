@@ -113,16 +113,11 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 IMAGE_LEFS := --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
   --lef $(PLATFORM_LEF)/sg13g2_io.lef --lef $(PLATFORM_LEF)/bondpad_70x70.lef --lef $(SRAM_LEF) --lef $(PHY_LEF)
-image: $(RESULT_DIR)/7_eco.png $(RESULT_DIR)/7_eco_area.png
+image: $(RESULT_DIR)/7_eco.png
 
 $(RESULT_DIR)/7_eco.png: $(RESULT_DIR)/7_eco.odb
 	taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $(RESULT_DIR)/7_eco.def $@ --width 1200 \
 	  --show Metal5 TopMetal1 TopMetal2 $(IMAGE_LEFS)
-
-# The ECO's cells beside dll_tx's output register, with the signal metals
-$(RESULT_DIR)/7_eco_area.png: $(RESULT_DIR)/7_eco.odb
-	taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $(RESULT_DIR)/7_eco.def $@ --width 900 \
-	  --show Metal2 Metal3 Metal4 Metal5 --area 3030 995 3140 1140 $(IMAGE_LEFS)
 
 # Proofs of the take bound and the FCT bounds on the patched copy
 include $(FCT_DIR)/formal.mk
