@@ -453,3 +453,21 @@ six-thread runs of the same inputs.
      - none at global route
      - AFil.g2 5 windows over the PHY; LVS 27 of 27 on both levels
      - 999,246 (sign-off's cell area)
+   * - rebuild_fct (release 1.0's flow, views and antenna ECO from an empty result folder at twelve threads, then whole sign-off of ``spfi_chip`` and ``spfi_chip_eco``)
+     - 343303f's flow and eco/, sign-off settings of 4f8312f to 19d4d5b
+     - release 1.0 and release 1.1: every database equal to ``release_343303f``'s; SIGNOFF OPEN on both levels with the shared settings, record 16 of 16 (runs/eco_fct.rst)
+     - met in every mode and corner (sign-off, setup slack 0.107)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.014)
+     - none at global route
+     - AFil.g2 5 windows over the PHY; LVS 27 of 27 on both levels
+     - 999,246 (sign-off's cell area)
+   * - signoff_fct (FCT take ECO ``eco_fct`` on release 1.1's database, whole sign-off of ``spfi_chip_eco_fct`` ``--record -j 11``; strict check ``strict_fct``, own checks ``fct_checks``, views ``fct_views``; Release 1.2)
+     - 19d4d5b
+     - ECO, GDS, every check; SIGNOFF OPEN on release 1.0's rows of signoff/pending; frozen 11 of 11, 16 cells added, none removed, resized or moved, 46 nets rerouted; strict antenna check passes (runs/eco_fct.rst)
+     - met in every mode and corner (sign-off, setup slack 0.107)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.014)
+     - not run (release 1.1's routes and the ECO's)
+     - AFil.g2 5 windows over the PHY; LVS 27 of 27
+     - 999,450 (sign-off's cell area)

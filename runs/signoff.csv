@@ -27,3 +27,17 @@ spfi_chip_eco,setup_slack_ns,0.107082
 spfi_chip_eco,synth_cells,30932
 spfi_chip_eco,timed_endpoints,66003
 spfi_chip_eco,wire_length_um,4.58049e+06
+spfi_chip_eco_fct,bench_ack_latency_core_cycles,19
+spfi_chip_eco_fct,bench_core_cycles_per_100_words,243
+spfi_chip_eco_fct,cell_area_um2,999450
+spfi_chip_eco_fct,core_area_um2,5.1445e+06
+spfi_chip_eco_fct,die_area_um2,9.29552e+06
+spfi_chip_eco_fct,excepted_endpoints,642
+spfi_chip_eco_fct,exceptions,34
+spfi_chip_eco_fct,hold_slack_ns,0.014091
+spfi_chip_eco_fct,max_delays_ns,8.333
+spfi_chip_eco_fct,period_ns,8.333
+spfi_chip_eco_fct,setup_slack_ns,0.107082
+spfi_chip_eco_fct,synth_cells,30988
+spfi_chip_eco_fct,timed_endpoints,66012
+spfi_chip_eco_fct,wire_length_um,4.58185e+06
