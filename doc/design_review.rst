@@ -296,7 +296,9 @@ the proofs and the sign-off configuration.
        by the time frame words reach the output register too few VCs are
        still due for that. It therefore never judges a frame word passing an
        offered FCT, and the flag set by ACK and NACK loads alone passes the
-       bench. Only the take proof catches that fault.
+       bench. The take bound at W = 12 fails on that fault (a bounded run on
+       a scratch copy, runs/eco_fct.rst, Bench), which no make target
+       repeats.
    * - E2
      - An ECO level that includes the configuration of ``spfi_chip``, as
        release 1.1's level does, takes its design, which names rtl/. With

@@ -66,8 +66,18 @@ A hand mutant of the patched RTL in which ``fct_owed`` is never set prints the
 same lines. A second hand mutant, in which a frame word passing over an FCT
 does not set the flag (the fault of finding E1), passes every run: the check
 can infer the offer cycle only while enough VCs are still due, and by the
-time frame words reach the output register too few are. Only the take proof
-catches that fault. The worst ACK latency, 19 core cycles of 30, has an FCT
+time frame words reach the output register too few are. The take proof
+catches that fault. On a scratch copy of build/fct/src with ``fct_passed``
+cut to ACK and NACK loads, the proof's bounded task at W = 12 (the ``w11``
+task of take_owed.sby with ``TAKE_BOUND`` set to 12, depth 40) failed in 27
+seconds::
+
+  summary:   failed assertion take_bound.take_wait at take_bound.sv:274.7-274.56 step 33
+  DONE (FAIL, rc=2)
+
+and the k-induction task ``w12`` ended UNKNOWN on it, so the fault is caught
+by the bounded run and not by an undecided proof. No make target runs this
+mutant. The worst ACK latency, 19 core cycles of 30, has an FCT
 word just ahead of the ACK, and release 1.1's RTL gives the same figure.
 
 ECO

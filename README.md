@@ -80,7 +80,8 @@ and bench and holds the layout to release 1.1 in a [frozen] table.
 - Two mutants survive that no pin shows.
 - The bench's take check does not judge a frame word that passes over an
   offered FCT (design review item E1), so a flag set only by ACK and NACK
-  loads passes the bench. The take proof catches it.
+  loads passes the bench. The take bound at W = 12 fails on it in a bounded
+  run on a scratch copy, which no make target repeats.
 - The IR figures are somewhat pessimistic, and the PHY's 25 mW is our estimate.
 - Hold slack is thin (0.014 ns in the test modes at the slow corner).
 - The views' Liberty models repeat as sets of arcs, not as files: one pin's
