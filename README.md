@@ -24,8 +24,10 @@ functional ECO on release 1.1's routed database (runs/eco_fct.rst). Releases
 `rebuild_fct`). The chip is **not signed off**: only a SIGNOFF PASS signs it
 off, and every release ends SIGNOFF OPEN on release 1.0's items. The figures
 below are release 1.2's, from runs on the ECO and configuration of commit
-19d4d5b. `make signoff` has not yet run from a clean checkout of the release
-1.2 commit.
+19d4d5b. `make signoff` from a clean checkout of the release commit 47b8e39
+rebuilt all three releases to the bit and gave every sign-off verdict and
+figure below (run `release_47b8e39`, runs/make_signoff_47b8e39.rst); release
+1.2's own checks in that run were still running when it was recorded.
 
 ## Targets and results
 
@@ -89,7 +91,9 @@ and bench and holds the layout to release 1.1 in a [frozen] table.
 - The interface timing reports are timed with the kit's libs.ref copy of the
   standard-cell Liberty, which differs from the platform copy that the flow
   and sign-off read (runs/eco_fct.rst, Not checked).
-- `make signoff` from a clean checkout of the release 1.2 commit has not run.
+- Release 1.2's own checks and strict antenna check from the clean checkout
+  (run `release_47b8e39`) were not recorded; the workspace's runs
+  `fct_checks` and `strict_fct` on the same database passed.
 
 runs/release_1_0.rst gives each item's reason.
 
@@ -99,7 +103,7 @@ runs/release_1_0.rst gives each item's reason.
 | --- | --- | --- | --- | --- |
 | 1.0 | 7689899 | eighth pass on the frozen RTL | SIGNOFF OPEN (also `rebuild_fct`) | runs/make_signoff_7689899.rst |
 | 1.1 | 343303f | antenna ECO on release 1.0 | SIGNOFF OPEN on both levels (`signoff_eco`, `release_343303f`, `rebuild_fct`) | runs/eco_antenna.rst, runs/make_signoff_343303f.rst |
-| 1.2 | 19d4d5b | FCT take ECO on release 1.1 | SIGNOFF OPEN on release 1.0's rows (`signoff_fct`) | runs/eco_fct.rst |
+| 1.2 | 47b8e39 (ECO of 19d4d5b) | FCT take ECO on release 1.1 | SIGNOFF OPEN on release 1.0's rows (`signoff_fct`, `release_47b8e39`) | runs/eco_fct.rst, runs/make_signoff_47b8e39.rst |
 
 ## CI
 
