@@ -26,7 +26,7 @@ off, and every release ends SIGNOFF OPEN on release 1.0's items. The figures
 below are release 1.2's, from runs on the ECO and configuration of commit
 19d4d5b. `make signoff` from a clean checkout of the release commit 47b8e39
 rebuilt all three releases to the bit and gave every sign-off verdict and
-figure below (run `release_47b8e39`, runs/make_signoff_47b8e39.rst); release
+sign-off figure below (run `release_47b8e39`, runs/make_signoff_47b8e39.rst); release
 1.2's own checks in that run were still running when it was recorded.
 
 ## Targets and results
