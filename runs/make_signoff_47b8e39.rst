@@ -2,10 +2,9 @@ make signoff from a clean checkout of 47b8e39 (Release 1.2)
 ===========================================================
 
 ``make signoff`` ran on a fresh clone of commit 47b8e39, the release 1.2
-commit, with build/ empty (run ``release_47b8e39``, started 27 December at
-00:07). When this record was written at 02:52, release 1.2's own checks and
-its strict antenna check were still running, and every other step had ended
-as below. The commits after 47b8e39 change records and documents only.
+commit, with build/ empty (run ``release_47b8e39``, 27 December, 00:07 to
+03:04, 2 hours 57 minutes), and ended with status 0. The commits after 47b8e39
+change records and documents only.
 
 It rebuilt release 1.0 at twelve threads from synthesis to its GDS and views
 (to 01:21), with release 1.2's patched copy, synthesis and proofs beside it
@@ -20,7 +19,7 @@ side:
   02:49);
 - release 1.2: the ECO on release 1.1's database and its GDS, the whole
   sign-off of ``spfi_chip_eco_fct`` on CPUs 8 to 10 with the strict antenna
-  check beside it, its views and own checks (GDS at 02:10, sign-off to 02:50).
+  check beside it, its views and own checks (GDS at 02:10, sign-off to 02:50, own checks and strict antenna check to 03:04).
 
 Repeatability
 -------------
@@ -87,10 +86,11 @@ verdicts.
 What was not compared
 ---------------------
 
-* Release 1.2's own checks and strict antenna check in this run: they were
-  still running when the record was written (scan shift and reset had
-  passed). Run ``fct_checks`` and ``strict_fct`` in runs/eco_fct.rst hold their
-  workspace results on the same database.
+* Release 1.2's own checks all passed in this run ("own checks passed",
+  scan shift through chains of 1022 to 1023 flops, 49 gate-level runs, 110.7
+  mW at 99.46% annotated, utilization 51.75%), and the strict antenna check on
+  its GDS passed with no marker. Their logs were not compared line by line
+  with those of runs ``fct_checks`` and ``strict_fct``.
 * The GDS files, views, SPEFs and Liberty models against the workspace's.
 * Release 1.0's and 1.1's own checks passed ("own checks passed" for both, and
   the strict antenna check on release 1.1's GDS passed), but their logs were

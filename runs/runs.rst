@@ -473,7 +473,7 @@ six-thread runs of the same inputs.
      - 999,450 (sign-off's cell area)
    * - release_47b8e39 (``make signoff``, clean clone of the release 1.2 commit)
      - 47b8e39
-     - releases 1.0, 1.1 and 1.2: GDS, views, whole sign-off of all three levels; every database equal to the workspace's; SIGNOFF OPEN on all three levels, record 16 of 16 each; own checks of releases 1.0 and 1.1 pass, release 1.2's still running when recorded (runs/make_signoff_47b8e39.rst)
+     - releases 1.0, 1.1 and 1.2: GDS, views, whole sign-off of all three levels; every database equal to the workspace's; SIGNOFF OPEN on all three levels, record 16 of 16 each; every own check and the strict antenna checks of releases 1.1 and 1.2 pass; 2 h 57 min (runs/make_signoff_47b8e39.rst)
      - met in every mode and corner (sign-off, setup slack 0.107)
      - not recorded
      - met in every mode and corner (sign-off, 0.014)
