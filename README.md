@@ -26,8 +26,9 @@ off, and every release ends SIGNOFF OPEN on release 1.0's items. The figures
 below are release 1.2's, from runs on the ECO and configuration of commit
 19d4d5b. `make signoff` from a clean checkout of the release commit 47b8e39
 rebuilt all three releases to the bit in 2 hours 57 minutes, gave every
-sign-off verdict and figure below, and passed every own check and strict
-antenna check (run `release_47b8e39`, runs/make_signoff_47b8e39.rst).
+sign-off verdict and figure below, and passed every own check and the strict
+antenna check on releases 1.1 and 1.2 (run `release_47b8e39`,
+runs/make_signoff_47b8e39.rst).
 
 ## Targets and results
 
