@@ -75,6 +75,7 @@ var
   a_restarts: restart_t;
   a_answering: restart_t;
   a_own_pending: boolean;        -- own request not yet answered
+  a_request_turn: boolean;       -- next word in answer is the own request
 
   -- end B, the receiver
   b_state: state_t;
@@ -93,10 +94,14 @@ var
   b_restarts: restart_t;
   b_answering: restart_t;
   b_own_pending: boolean;        -- own request not yet answered
+  b_request_turn: boolean;       -- next word in answer is the own request
 
   -- ghost delivery order
   next_delivery: array [vc_t] of id_t;
   lost_ids: array [vc_t] of id_t;
+
+  -- ghost: resets and lane restarts have stopped for good
+  settled: boolean;
 
 -- Helpers
 
@@ -214,6 +219,7 @@ procedure enter_run_a();
 begin
   a_state := RUN;
   a_own_pending := false;
+  a_request_turn := false;
   undefine a_answering;
   a_fct_due := true;
 end;
@@ -222,6 +228,7 @@ procedure enter_run_b();
 begin
   b_state := RUN;
   b_own_pending := false;
+  b_request_turn := false;
   undefine b_answering;
   for v: vc_t do
     b_fct_due[v] := true;
@@ -317,10 +324,13 @@ begin
   b_state := REQUEST;
   a_own_pending := true;
   b_own_pending := true;
+  a_request_turn := false;
+  b_request_turn := false;
   a_restarts := 1;
   b_restarts := 1;
   undefine a_answering;
   undefine b_answering;
+  settled := false;
 end;
 
 -- End A transmit
@@ -387,14 +397,20 @@ begin
   a_fct_due := false;
 end;
 
+-- An end in answer with its own request open sends answers and its own
+-- request in turn, starting with an answer. The far end may have gone to run on
+-- one of those answers, and it must still see the request.
 rule "A sends a link restart word"
   a_state != RUN & a_to_b.count < CHANNEL_DEPTH
 ==>
 begin
-  if a_state = REQUEST then
+  if a_state = REQUEST | a_request_turn then
     push(a_to_b, RESTART, 0, a_restarts, false);
   else
     push(a_to_b, RESTART, 0, a_answering, true);
+  endif;
+  if a_state = ANSWER & a_own_pending then
+    a_request_turn := !a_request_turn;
   endif;
 end;
 
@@ -459,10 +475,13 @@ rule "B sends a link restart word"
   b_state != RUN & b_to_a.count < CHANNEL_DEPTH
 ==>
 begin
-  if b_state = REQUEST then
+  if b_state = REQUEST | b_request_turn then
     push(b_to_a, RESTART, 0, b_restarts, false);
   else
     push(b_to_a, RESTART, 0, b_answering, true);
+  endif;
+  if b_state = ANSWER & b_own_pending then
+    b_request_turn := !b_request_turn;
   endif;
 end;
 
@@ -617,23 +636,25 @@ end;
 -- request is unanswered, so the restart count cannot wrap past a stale answer.
 
 rule "A link reset"
-  !a_own_pending
+  !settled & !a_own_pending
 ==>
 begin
   clear_a();
   a_state := REQUEST;
   a_own_pending := true;
+  a_request_turn := false;
   a_restarts := (a_restarts + 1) % RESTART_SPACE;
   undefine a_answering;
 end;
 
 rule "B link reset"
-  !b_own_pending
+  !settled & !b_own_pending
 ==>
 begin
   clear_b();
   b_state := REQUEST;
   b_own_pending := true;
+  b_request_turn := false;
   b_restarts := (b_restarts + 1) % RESTART_SPACE;
   undefine b_answering;
 end;
@@ -642,7 +663,7 @@ end;
 -- The PHY and lanes are reset too, so words in flight either way are lost.
 
 rule "A power-on reset"
-  true
+  !settled
 ==>
 begin
   flush(a_to_b);
@@ -650,12 +671,13 @@ begin
   clear_a();
   a_state := REQUEST;
   a_own_pending := true;
+  a_request_turn := false;
   a_restarts := 1;
   undefine a_answering;
 end;
 
 rule "B power-on reset"
-  true
+  !settled
 ==>
 begin
   flush(a_to_b);
@@ -666,12 +688,13 @@ begin
   clear_b();
   b_state := REQUEST;
   b_own_pending := true;
+  b_request_turn := false;
   b_restarts := 1;
   undefine b_answering;
 end;
 
 rule "A lane restart"
-  true
+  !settled
 ==>
 begin
   flush(a_to_b);
@@ -684,7 +707,7 @@ begin
 end;
 
 rule "B lane restart"
-  true
+  !settled
 ==>
 begin
   flush(a_to_b);
@@ -694,15 +717,33 @@ begin
   undefine b_frame_seq;
 end;
 
+-- Ghost end of resets
+
+rule "resets stop"
+  !settled
+==>
+begin
+  settled := true;
+end;
+
 -- Properties
 
 invariant "frames in flight within the window"
   in_flight() <= WINDOW;
 
+invariant "request turn only in answer with the own request open"
+  (a_request_turn -> a_state = ANSWER & a_own_pending) &
+  (b_request_turn -> b_state = ANSWER & b_own_pending);
+
 invariant "sender credit within the region"
   a_state != RUN | forall v: vc_t do available(v) <= REGION_WORDS end;
 
-liveness "link returns to an idle, credited state"
-  a_state = RUN & b_state = RUN & in_flight() = 0 & !a_mid_frame &
+-- A reset leads back here from any state through a fresh handshake, so it would
+-- hide a hang. The property therefore holds only after "resets stop", which can
+-- fire in every state and disables every reset and lane restart, and every
+-- reachable state must recover without one. Word loss and damage stay enabled,
+-- because the search also takes the paths that lose nothing.
+liveness "link returns to an idle, credited state without a reset"
+  settled & a_state = RUN & b_state = RUN & in_flight() = 0 & !a_mid_frame &
   a_to_b.count = 0 & b_to_a.count = 0 &
   forall v: vc_t do b_held[v] = 0 & available(v) = REGION_WORDS end;
