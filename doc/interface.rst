@@ -309,7 +309,11 @@ Requests that meet
      - lost: a write changes nothing and a read returns zero; a request that
        arrives after the core leaves reset is carried out
    * - link reset bit set while a restart from the far end is in progress
-     - this end enters the request state, clearing its link state again
+     - this end enters the request state, clearing its link state again, and
+       both ends return to run even if the far end's next request arrives
+       before this end's first request has left
+   * - link reset bits set at both ends at about the same time
+     - both ends return to run, whichever request arrives first
    * - ACK, NACK, FCT and frame words waiting to be sent
      - the order under link word order above
    * - ACK and NACK words received back to back

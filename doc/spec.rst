@@ -296,7 +296,8 @@ request that it answers.
      - go to run if it carries the own count
      - stay
    * - answer
-     - answer with the count of the request answered
+     - answer with the count of the request answered, and while the own
+       request is open, the own request in every other word
      - take the new count
      - go to run if no own request is open, or if it carries the own count
      - if no own request is open, go to run and handle the word
@@ -311,6 +312,18 @@ one to its own restart count, which is 1 after ``rst_n``, and clears its link
 state on entry. The link reset bit reads 1 while the own request is open, and
 writes to it have no effect then, so the count cannot come round to the count of
 an answer that is still on the link.
+
+An end can enter answer with its own request open before any word of that
+request has left, when the far end's request arrives first. The far end may then
+go to run on the answer alone and never see the request. So an end in answer
+with its own request open sends its own request and an answer in turn, starting
+with the answer, and both ends return to run in whichever order their requests
+meet. For example, the far end's request reaches us and we answer with count 1;
+our link reset bit is then set and we enter request with count 2, but the far
+end's next request arrives before our first request word leaves. We go back to
+answer and send an answer with count 1, then a request with count 2, and so on.
+The far end goes to run on the answer, clears again on our request and answers
+it with count 2, which takes us to run.
 
 An end with an open request of its own waits for an answer with its own count,
 because answers to an earlier request can still be on their way. For the same
@@ -610,8 +623,8 @@ meet, and says at its top what it leaves out.
    * - ``link_message``
      - one VC, two frames in flight, sequence numbers modulo 5, a 3-word region,
        credits modulo 7, one word on the link each way
-     - 4,983,284
-     - 77 s
+     - 10,059,336
+     - 224 s
    * - ``dll_tx_pipeline``
      - three slots, two frames in flight, sequence numbers modulo 6, payloads of
        one or two words, the four-word frame queue
@@ -625,20 +638,25 @@ freed only after the receiver has committed it, that packets are delivered once
 and in order except frames counted as lost at a link restart, that no frame
 overruns its region, that the sender's credit never exceeds the region, that no
 end receives a word its state does not expect, and that from every state the
-link can return to run with nothing in flight and full credit. The pipeline
+link can return to run with nothing in flight and full credit, with no further
+reset or lane restart. A ghost flag that stops all resets for good can be set in
+any state, and the check asks for run with that flag set, because a power-on
+reset of both ends would otherwise always lead back to run. Most of the run time
+is rumur's liveness pass, which runs on one thread. The pipeline
 model checks that a slot is written only by the frame that owns it and never
 read after it is freed, that every frame word given to ``lane_tx`` carries its
 frame's number, data, length and CRC, that the frame queue never overflows, and
 that the pipeline can always drain.
 
-The message model found six faults in earlier drafts of this section. Cases one
+The message model found seven faults in earlier drafts of this section. Cases one
 to three are directed cases of the bench run ``onesided_reset`` and case five of
 ``lane_restart``, and case four is checked in ``spi`` (a link reset write while
 the own request is open). Case six, the NACK withdrawn by a later ACK, is a
 directed case of ``link_errors`` at both ends of the link. With the chip as the
 receiver, the withdrawal cannot be forced from the pins, because the chip's NACK
 leaves within about two PHY cycles, before the frame that would withdraw it can
-end.
+end. Case seven is a directed case of ``onesided_reset``, with either end's link
+reset landing while the other end's requests arrive.
 
 .. list-table::
    :header-rows: 1
@@ -673,6 +691,14 @@ end.
    * - NACK ``e`` waits while frames ``e`` and ``e+1`` arrive. ACK ``e+1`` goes first,
        and the NACK that follows names a frame already freed.
      - A waiting NACK is withdrawn by an ACK of its own or a later number.
+   * - An end answers a far request and its own link reset is then set. The far
+       end's next request arrives before the new request has left, so the end
+       goes back to answer with its request open and sends only answers. The
+       far end goes to run on one, and the end waits for ever. The check of
+       return to run had missed it, since it accepted a power-on reset of both
+       ends as the way back.
+     - An end in answer with its own request open sends that request in every
+       other word, and the check of return to run allows no reset.
 
 We also had to decide several points the plan left open: received ACK, NACK and
 FCT words are ignored outside run, a duplicate is acknowledged at its SOF, a
@@ -817,8 +843,10 @@ period after it reaches the FIFO's pointer flops on the same net.
 A host-in reset drops the packet that ``tx_buffer`` was writing. ``hin_ready``
 stays low from the reset until the skid has drained after release, which
 ``hin_port`` takes as ``hin_valid`` low for 32 consecutive hin_clk cycles.
-Halfwords that arrive before ``hin_ready`` rises again are discarded, and the
-processor starts again with a header. A host-out reset drops the rest of the
+The count starts after the edge that releases the reset. That edge counts as a
+busy cycle whatever ``hin_valid`` was, because the reset clears the halfword
+sampled there. Halfwords that arrive before ``hin_ready`` rises again are
+discarded, and the processor starts again with a header. A host-out reset drops the rest of the
 packet on ``hout`` and keeps every complete packet. The packet whose words were
 still being read from its RX region is put back at the head of its VC and sent
 again in full after the reset, so a packet cut short on ``hout`` arrives again
