@@ -30,11 +30,15 @@ Ports
    * - ``scan_en``
      - in
      - clk_core
-     - 1 shifts the scan chains while ``test_mode`` is 1
+     - 1 shifts the scan chains while ``test_mode`` is 1. Must be 0 while
+       ``test_mode`` is 0, because with ``scan_en`` high every clock gate
+       opens and registers change with no write
    * - ``hin_clk``
      - in
      - 
-     - host input clock, 100 MHz, forwarded by the processor
+     - host input clock, up to 100 MHz, forwarded by the processor. It may
+       stop at any time, also in the middle of a packet, and a host-in reset
+       then completes once it runs again
    * - ``hin_data[15:0]``
      - in
      - hin_clk
@@ -50,7 +54,9 @@ Ports
    * - ``hout_refclk``
      - in
      - 
-     - host output reference clock, 100 MHz
+     - host output reference clock, up to 100 MHz. It may stop at any time,
+       also in the middle of a packet, and a host-out reset then completes
+       once it runs again
    * - ``hout_clk``
      - out
      - 
@@ -112,6 +118,16 @@ That leaves 64 entries for the skid and 8 for the pad, ready and push registers
 on the way (at most 124 entries in use). A halfword that arrives with
 the FIFO full is lost and counted. The processor starts each packet with a
 header and sends exactly the payload that the header gives.
+
+The processor sends its skid with no pause of 32 ``hin_clk`` cycles or more,
+and after it nothing more until ``hin_ready`` rises, because a halfword that
+follows a longer pause can be taken as a header.
+
+A packet whose VC's TX region lacks room waits at the head of the hin FIFO,
+and every later packet waits behind it, so ``hin_ready`` falls once the FIFO
+fills. A VC whose far end gives no credit therefore holds every VC at the host
+input once the host sends it more than its region holds, and the host must
+not do so.
 
 Host output
 ~~~~~~~~~~~
@@ -185,14 +201,16 @@ the hardware.
        the last request received from the far end
    * - 0x40 + 4v
      - ``VC_CONFIG[v]``
-     - RW bits 3:0 priority (15 is highest), reset 0; bits 15:8 reserved
-       bandwidth in words per 256 link words, reset 0
+     - RW, v = 0 to VC_COUNT - 1, bits 3:0 priority (15 is highest), reset 0;
+       bits 15:8 reserved bandwidth in words per 256 link words, reset 0. The
+       addresses above, up to 0x7C, are unused
    * - 0x80 + 4i
      - ``SLOT_TABLE[i]``
      - RW, i = 0 to 15, four entries for slots 4i to 4i+3, one octet each
        (slot 4i in bits 7:0): bit 7 valid, bits 3:0 VC; reset 0
 
-Writing any value to a counter clears it. A counter that counts in the same
+Writing any value to a counter (0x1C to 0x2C) clears it. Writes to
+``RESTARTS`` are ignored. A counter that counts in the same
 cycle as a clearing write keeps that cycle's count (1 for most counters, up to 7
 for ``LOST_FRAMES``). An ``IRQ_STATUS`` bit that is set
 by the hardware in the same cycle as a W1C write of that bit stays set. A write
@@ -219,6 +237,10 @@ slots. A VC's reserved bandwidth account grows by its reserved value every two
 core cycles (about one link word time) and falls by 256 for each word of a frame
 that it sends (payload, SOF and EOF), and the VC is within its reservation while the account is
 positive. The account is held between -65536 and +65536, about four long frames.
+It starts at 0 after ``rst_n`` and is kept at link restarts and when the
+reserved value changes. A VC whose reserved value is set back to 0 therefore
+keeps a positive account, and stays within its reservation, ahead of higher
+priorities, until it has sent up to 256 words.
 
 Link word order
 ---------------

@@ -840,9 +840,10 @@ it, one cycle before ``lane_clear``, and no word read after the jump reaches
 ``dll_rx``. This relies on the fall reaching that synchronizer less than one core
 period after it reaches the FIFO's pointer flops on the same net.
 
-A host-in reset drops the packet that ``tx_buffer`` was writing. ``hin_ready``
-stays low from the reset until the skid has drained after release, which
-``hin_port`` takes as ``hin_valid`` low for 32 consecutive hin_clk cycles.
+A host-in reset drops the packet that ``tx_buffer`` was writing. After
+``rst_n`` or a host-in reset, ``hin_ready`` stays low from the reset until the
+skid has drained after release, which ``hin_port`` takes as ``hin_valid`` low
+for 32 consecutive hin_clk cycles.
 The count starts after the edge that releases the reset. That edge counts as a
 busy cycle whatever ``hin_valid`` was, because the reset clears the halfword
 sampled there. Halfwords that arrive before ``hin_ready`` rises again are
@@ -865,8 +866,9 @@ SPI transfers
 A transfer is an 8-bit command, an 8-bit register address and 32 data bits, each
 MSB first, in SPI mode 0. Command 0x02 writes and 0x03 reads. A read has eight
 dummy clocks after the address, which cover the handshake into clk_core and the
-read of the register bank, and the 32 data bits then follow on ``spi_miso``. A
-write is handed to clk_core after its last bit. Other commands are ignored.
+read of the register bank, and the 32 data bits then follow on ``spi_miso``.
+``spi_mosi`` is ignored after a read's address. A write is handed to clk_core
+after its last bit. Other commands are ignored.
 
 Memories
 --------
@@ -1078,6 +1080,14 @@ it as core cycles per 100 words (at most 256).
 
 The host port is the bottleneck. A 32-word packet costs 65 halfwords, which still
 gives 49.2 Mwords/s.
+
+Short packets cost ``tx_buffer`` more. It takes a packet of n words in 2n + 2
+core cycles at best (the header, the header's check and one halfword a cycle),
+while the host port sends one every (2n + 1) x 1.2 core cycles. So
+``tx_buffer`` keeps up with the port for packets of four words or more. At three
+words its margin is 5% and at two it has none, and one-word packets take at
+least 400 core cycles per 100 words against the port's 360. ``hin_ready`` then
+falls now and then, and nothing is lost.
 
 The ``fct_owed`` flag of release 1.2 changes the order of the words that
 ``dll_tx`` sends but adds none, and FCTs still take at most every other word,
