@@ -155,6 +155,7 @@ $(RESULT_DIR)/7_eco.gds: $(RESULT_DIR)/7_eco.gds.inputs
 # there and the views hand over as it is, so only the other views are removed
 # before a run.
 VIEW_DIR ?= $(PROJECT_DIR)/build/views
+CONSTRAINT_DIR ?= $(PROJECT_DIR)/constraints
 VIEW_SIGNOFF_RUN ?=
 VIEW_EXTRACTION := $(or $(VIEW_SIGNOFF_RUN),$(RESULT_DIR)/7_eco_views_extraction)
 HANDOFF_VIEWS := spfi_chip.gds spfi_chip.lef spfi_chip.v \
@@ -187,8 +188,7 @@ endif
 	cp $(VIEW_EXTRACTION)/parasitics/slow_1p08V_125C.spef $(VIEW_DIR)/spfi_chip_slow.spef
 	cp $(VIEW_EXTRACTION)/parasitics/typ_1p20V_25C.spef $(VIEW_DIR)/spfi_chip_typ.spef
 	cp $(VIEW_EXTRACTION)/parasitics/fast_1p32V_m40C.spef $(VIEW_DIR)/spfi_chip_fast.spef
-	cp $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \
-	  $(PROJECT_DIR)/constraints/capture.sdc $(VIEW_DIR)/
+	cp $(CONSTRAINT_DIR)/func.sdc $(CONSTRAINT_DIR)/shift.sdc $(CONSTRAINT_DIR)/capture.sdc $(VIEW_DIR)/
 	for corner in slow typ fast; do \
 	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(OPENROAD) -log $(RESULT_DIR)/views_$$corner.log \
 	    $(FLOW_DIR)/views.tcl || exit 1; \

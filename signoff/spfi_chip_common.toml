@@ -47,19 +47,6 @@ gds = "build/views/serdes_phy.gds"
 lib = { slow = "views/serdes_phy_slow.lib", typical = "views/serdes_phy_typ.lib", fast = "views/serdes_phy_fast.lib" }
 model = ["views/serdes_phy_model.sv"]
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
 # PHY lines and refclk pass through analog pads
 [[timing.analog_port]]
 name = ["phy_txp*", "phy_txn*", "phy_rxp*", "phy_rxn*", "phy_refclk_p", "phy_refclk_n"]

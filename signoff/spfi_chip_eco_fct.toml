@@ -3,7 +3,7 @@
 # patched copy and its design file:
 #   make -C eco/fct sources
 #   signoff run signoff/spfi_chip_eco_fct.toml -D result=build/fct
-include = ["signoff/spfi_chip_eco_fct.limits.toml", "signoff/spfi_chip_common.toml"]
+include = ["signoff/spfi_chip_eco_fct.limits.toml", "signoff/spfi_chip_common.toml", "signoff/spfi_chip_modes.toml"]
 design = "build/fct/design.json"
 
 # Release 1.1's routed database as make rebuilds it
