@@ -16,6 +16,7 @@ from pathlib import Path
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ["func", "shift", "capture"]
 TCL = Path(__file__).with_name("net_slack.tcl")
+CONSTRAINTS = [None]
 
 
 def capacitances(spef):
@@ -45,7 +46,7 @@ def run(job):
     label, database, spef, mode, corner, nets, folder = job
     report = folder / f"{label}_{mode}_{corner}.tsv"
     environment = {"CHECK_DB": str(database), "SPEF_FILE": str(spef), "MODE": mode, "CORNER": corner,
-                   "NETS": str(nets), "REPORT": str(report)}
+                   "NETS": str(nets), "REPORT": str(report), "CONSTRAINT_DIR": str(CONSTRAINTS[0])}
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(TCL)],
                             env={**os.environ, **environment}, capture_output=True, text=True)
     if result.returncode != 0 or not report.is_file():
@@ -63,7 +64,10 @@ def main():
     parser.add_argument("--after", required=True, type=Path, help="the ECO's sign-off run")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--constraints", type=Path, default=Path(__file__).resolve().parent.parent / "constraints",
+                        help="the folder of the modes' SDC files, for both runs")
     arguments = parser.parse_args()
+    CONSTRAINTS[0] = arguments.constraints.resolve()
     arguments.out.mkdir(parents=True, exist_ok=True)
 
     before = capacitances(arguments.before / "parasitics" / f"{CORNERS['slow']}.spef")

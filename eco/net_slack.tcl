@@ -1,5 +1,6 @@
 # Worst setup and hold slack through each listed net, one mode and corner
-# Environment: CHECK_DB, SPEF_FILE, MODE (func, shift or capture), CORNER (slow or fast), NETS, REPORT
+# Environment: CHECK_DB, SPEF_FILE, MODE (func, shift or capture), CORNER (slow or fast), NETS, REPORT,
+# and CONSTRAINT_DIR, the folder of the mode's SDC (the project's constraints/ unless set)
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 
 # Views of the corner
@@ -29,7 +30,11 @@ foreach library $libraries {
   read_liberty $library
 }
 set ::clock_tree_built 1
-read_sdc $project_dir/constraints/$::env(MODE).sdc
+set constraint_dir $project_dir/constraints
+if {[info exists ::env(CONSTRAINT_DIR)]} {
+  set constraint_dir $::env(CONSTRAINT_DIR)
+}
+read_sdc $constraint_dir/$::env(MODE).sdc
 read_spef $::env(SPEF_FILE)
 
 # One line a net: name, worst setup slack, worst hold slack, or "-" without a path

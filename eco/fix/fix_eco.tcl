@@ -44,6 +44,8 @@ proc expect_master {name master} {
 set region $::env(ECO_REGION)
 set new_cells [dict create]
 set touched_nets [dict create]
+# A cell that taps a net of a tight path is placed beside that net's driver
+set placed_beside [dict create]
 
 proc touch {net} {
   global touched_nets region
@@ -141,7 +143,12 @@ dict for {name cells} $new_cells {
   lappend all_cells {*}$cells
 }
 foreach cell $all_cells {
-  lassign [cell_target $cell] target_x target_y
+  if {[dict exists $placed_beside [$cell getName]]} {
+    set box [[dict get $placed_beside [$cell getName]] getBBox]
+    lassign [list [$box xMin] [$box yMin]] target_x target_y
+  } else {
+    lassign [cell_target $cell] target_x target_y
+  }
   set width [[$cell getMaster] getWidth]
   set rows [dict create]
   foreach filler $fillers {

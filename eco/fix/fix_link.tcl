@@ -1,11 +1,14 @@
 # Own request in answer
 # Synthesis keeps link_state one-hot: link_state[0] is the request state,
-# held inverted as a set flop, link_state[2] the answer state. The restart
+# held inverted as a set flop, [1] the run state and [2] the answer state. The restart
 # word reads the state at two places only: the select of lane 1's count
 # (own count or the count answered) and the answer flag with its CRC-8 bits.
 # On the own request's turn both see the request state instead, so the word
 # is the own request. The own request is link_reset_busy, also held
-# inverted, and the load term is the output register's load with no clear.
+# inverted, and its inverter's output gives it the right way up. The flop's
+# next state is a copy of the cone that synthesis of the patched RTL gives it,
+# on the same nets: equiv compares next states for every value of the state
+# flops, and that cone decodes the answer state from link_state[0] and [1].
 set prefix u_core.u_dll_tx
 # Bus bits are escaped in the database's names
 set request_cell {u_core.u_dll_tx.link_state\[0\]$_DFF_PN1_}
@@ -14,9 +17,25 @@ set own_cell {u_core.link_reset_busy$_DFFE_PN1P_}
 set request_n [pin_net $request_cell Q]
 set answer [pin_net $answer_cell Q]
 set own_n [pin_net $own_cell Q]
+set run [pin_net {u_core.u_dll_tx.link_state\[1\]_sg13g2_dfrbpq_1_Q} Q]
+set own {}
+foreach {name pin} [input_loads $own_n] {
+  if {[[[inst $name] getMaster] getName] eq "sg13g2_inv_1"} {
+    set own [pin_net $name Y]
+  }
+}
+if {$own eq {}} {
+  error "ECO: link_reset_busy drives no inverter"
+}
+# The load term: the output register's load with no clear, as two nets
 set load_term_cell $prefix.fct_take_sg13g2_nor2_1_Y_B_sg13g2_nand2_1_Y_B_sg13g2_nor2_1_Y
 expect_master $load_term_cell sg13g2_nor2_1
-set load_run_n [pin_net $load_term_cell A]
+set load_nand [[[pin_net $load_term_cell A] getFirstOutput] getInst]
+if {[[$load_nand getMaster] getName] ne "sg13g2_nand2_1"} {
+  error "ECO: the load term is not a nand2"
+}
+set no_clear [[$load_nand findITerm A] getNet]
+set load_ready [[$load_nand findITerm B] getNet]
 
 # The word's loads of each state, found through the buffers and hold
 # buffers that repair put on the state nets, with the net that each reads
@@ -55,22 +74,69 @@ if {[llength $select_loads] != 12 || [llength $flag_loads] != 2} {
 }
 
 # Register
-# A scan flop with link_state[2]'s reset and scan enable, on the chain after a
-# neighbour in dll_tx that leads its chain through one hold buffer, clocked
-# from the nearest leaf of the same tree with room under the fanout limit of 8
+# A scan flop on the chain after a neighbour in dll_tx that leads its chain
+# through one hold buffer. Its clock, reset and scan enable come from the
+# nearest nets of those trees in dll_tx with room under the fanout limit of 8.
 set turn_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] $prefix.request_turn_sg13g2_dfrbpq_1_Q]
 dict lappend new_cells $region $turn_cell
 set turn [new_net $prefix.request_turn]
 [$turn_cell findITerm Q] connect $turn
-[$turn_cell findITerm RESET_B] connect [pin_net $answer_cell RESET_B]
-[$turn_cell findITerm SCE] connect [pin_net $answer_cell SCE]
-touch [pin_net $answer_cell RESET_B]
-touch [pin_net $answer_cell SCE]
+set answer_box [[inst $answer_cell] getBBox]
 
-set answer_own [add_cell sg13g2_nor2b_1 $prefix.request_turn_answer_own [list A $own_n B_N $answer]]
+proc nearest_with_room {pin} {
+  global prefix answer_box
+  set best NULL
+  set best_distance 0
+  foreach cell [[ord::get_db_block] getInsts] {
+    if {![string match $prefix.* [$cell getName]] || [[$cell getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+      continue
+    }
+    set net [[$cell findITerm $pin] getNet]
+    if {$net == "NULL" || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set box [$cell getBBox]
+    set distance [expr {abs([$box xMin] - [$answer_box xMin]) + abs([$box yMin] - [$answer_box yMin])}]
+    if {$best == "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best == "NULL"} {
+    error "ECO: no $pin net of dll_tx has room for one more load"
+  }
+  return $best
+}
+
+foreach pin {RESET_B SCE} {
+  set net [nearest_with_room $pin]
+  [$turn_cell findITerm $pin] connect $net
+  touch $net
+  puts "ECO: request_turn's $pin on [$net getName], [expr {[llength [$net getITerms]] - 1}] loads"
+}
+
+set answer_own [add_cell sg13g2_and2_1 $prefix.request_turn_answer_own [list A $own B $answer]]
 set own_turn_n [add_cell sg13g2_nand2_1 $prefix.request_turn_own_turn [list A $answer_own B $turn]]
-set turn_toggle [add_cell sg13g2_xnor2_1 $prefix.request_turn_toggle [list A $turn B $load_run_n]]
-set turn_next [add_cell sg13g2_and2_1 $prefix.request_turn_next [list A $answer_own B $turn_toggle]]
+
+# Next state: own request and the answer state as link_state[0] and [1] show
+# it, and the turn toggles on each load of the output register
+set answer_decoded [add_cell sg13g2_nor2b_1 $prefix.request_turn_answer [list A $run B_N $request_n]]
+set turn_open [add_cell sg13g2_and2_1 $prefix.request_turn_open [list A $own B $answer_decoded]]
+# The load term's second net lies on the output register's slowest path
+# (0.11 ns of setup slack in release 1.2), so its tap stands beside the driver.
+# Placed by the centre of its nets, it put 57 fF on that net and the path
+# missed by 0.25 ns.
+set word_load [add_cell sg13g2_and2_1 $prefix.request_turn_load [list A $no_clear B $load_ready]]
+dict set placed_beside $prefix.request_turn_load [[$load_ready getFirstOutput] getInst]
+
+# The no-clear net, routed again to reach that tap, broke the cumulative
+# antenna ratio at its input (317 against 200), so a diode stands beside it
+set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $prefix.request_turn_load_diode]
+dict lappend new_cells $region $diode
+[$diode findITerm A] connect $no_clear
+dict set placed_beside $prefix.request_turn_load_diode [[$load_ready getFirstOutput] getInst]
+set turn_keep [add_cell sg13g2_o21ai_1 $prefix.request_turn_keep [list A1 $turn A2 $word_load B1 $turn_open]]
+set turn_next [add_cell sg13g2_a21oi_1 $prefix.request_turn_next [list A1 $turn A2 $word_load B1 $turn_keep]]
 [$turn_cell findITerm D] connect $turn_next
 
 # The word's view of the state
@@ -154,7 +220,6 @@ foreach line $scan_lines {
   }
 }
 set fewest [tcl::mathfunc::min {*}[dict values $chain_flops]]
-set answer_box [[inst $answer_cell] getBBox]
 set candidates {}
 foreach cell [$block getInsts] {
   if {![string match $prefix.* [$cell getName]] || [[$cell getMaster] getName] ne "sg13g2_sdfrbpq_1" || $cell eq $turn_cell} {
