@@ -339,3 +339,78 @@ the proofs and the sign-off configuration.
        Release 1.1's RTL gives the same figure, because that FCT was loaded
        before the ACK request arrived. With nothing queued an owed FCT
        ahead of an ACK could not be reached at the pins.
+
+Release 1.3
+-----------
+
+These faults were found in release 1.2, and the last two in the plan of its
+repair, by working cases through the specification, the RTL, the constraints
+and the sign-off configuration, and through the message model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A host-in reset, and the processor sends a skid halfword that is
+       sampled at the edge that releases ``hin_port`` from reset. The reset
+       clears ``pad_valid_q`` there, so that edge counts as idle, and
+       ``hin_ready`` rises after 31 idle cycles at the pins. A skid halfword
+       sent before the processor could see the rise is then taken as a
+       header. The same after ``rst_n``.
+     - high
+     - ``pad_valid_q`` reads as valid in reset, so the release edge is never
+       counted as idle (specification, Resets).
+     - bench ``host_skid`` (skid halfwords swept over the release edge of a
+       host-in reset and of ``rst_n``), which fails on release 1.2
+   * - G2
+     - The far end's link restart is answered, and our link reset bit is set
+       while its requests still arrive. We enter request, but its next
+       request takes us back to answer before our request has left. We then
+       send only answers, the far end goes to run on one, and we wait for ever
+       for an answer to a request it never saw. The mirror case leaves the
+       far end waiting.
+     - high
+     - An end in answer with its own request open sends that request in every
+       other word (specification, Link restart).
+     - the message model with the check of return to run that allows no
+       reset, which fails on release 1.2's table; bench ``onesided_reset``
+       (the chip's link reset swept across the far end's requests, and the
+       far end's across the chip's), which fails on release 1.2
+   * - G3
+     - The message model's check that the link returns to run passed on the
+       hang of G2, because a power-on reset of both ends, which the model
+       allows in any state, always leads back to run.
+     - medium
+     - A ghost flag that stops every reset and lane restart for good can be
+       set in any state, and the check asks for run with the flag set.
+     - ``make model`` on release 1.2's table (fails) and on release 1.3's
+       (passes)
+   * - G4
+     - In the test modes ``scan_en`` was held constant by case analysis in
+       every sign-off mode and set false in the flow, so its change between
+       shift and capture was timed nowhere. With the tester's earliest change
+       2 ns after the rising edge of ``clk_core`` and the scan flops' clock
+       about 4.2 ns after it at the slow corner, the enable reached the
+       nearest flops before their clock edge.
+     - high
+     - The capture mode times ``scan_en`` as a tester input, 2 ns to 10 ns
+       after the rising edge, and the ECO puts a chain of delay cells between
+       its pad and its tree.
+     - setup and hold of the capture mode in the whole sign-off run of
+       ``spfi_chip_eco_fix``, at every corner
+   * - G5
+     - With the request in every other word, an end that answers with no own
+       request goes to run on a stale answer and clears again on the far
+       end's next request, so it can go between answer and run several times
+       in one restart and raise the far-end restart interrupt again.
+     - low
+     - None. Every such clear comes before the far end's first FCT, so no
+       frame and no credit is lost, and ``IRQ_STATUS`` bit 8 stays set
+       however often it is raised.
+     - the message model's invariants over the states where an end does so

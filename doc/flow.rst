@@ -585,6 +585,77 @@ build/fct, and ``make fct-views`` writes its views. The level
 table, run as ``signoff run signoff/spfi_chip_eco_fct.toml -D
 result=build/fct``.
 
+Functional ECO (release 1.3)
+----------------------------
+
+Release 1.3 repairs three faults of release 1.2 on its routed database
+(build/fct/7_eco.odb): the host-in skid count after a reset, the own request of
+a link restart in answer, and the scan enable's timing in the capture mode
+(design review items G1, G2 and G4). The RTL change is eco/fix/rtl.patch, the
+bench's eco/fix/tb.patch and the constraints' eco/fix/constraints.patch, and
+``make -C eco/fix sources`` applies release 1.2's patches and then these to a
+copy of rtl/, tb/, formal/ and constraints/ in build/fix/src. The level's design
+file build/fix/design.json names that copy, and its modes read the copy's
+constraints.
+
+eco/fix/fix_eco.tcl cuts each change into the netlist by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - function
+   * - 2 sg13g2_inv_1
+     - ``pad_valid_q`` resets to 1. Synthesis maps such a flop as a flop that
+       resets to 0 and holds the inverse, so the ECO puts an inverter on each
+       side of the existing flop. Its scan path keeps the stored value.
+   * - 1 sg13g2_sdfrbpq_1
+     - ``request_turn``
+   * - 2
+     - the own request's turn, as the restart word sees it
+   * - 5
+     - the flop's next state, a copy of the cone that synthesis of the
+       patched RTL gives it. ``equiv`` compares next states for every value of
+       the state flops, and this cone decodes the answer state from
+       ``link_state[0]`` and ``[1]``, where the word logic reads
+       ``link_state[2]``. The two agree in every state that the one-hot
+       encoding reaches, and a first ECO that decoded it from ``[2]`` failed
+       ``equiv`` on this register.
+   * - 1 sg13g2_antennanp
+     - on the no-clear net, beside the next state's tap of the load term
+   * - 4 sg13g2_and2_1
+     - the restart word's view of the state. Synthesis keeps ``link_state``
+       one-hot and the word reads it at two places, the select of lane 1's
+       count and the answer flag with its CRC-8 bits. On the request's turn
+       both see the request state. Each net that feeds those loads, behind the
+       buffers and hold buffers that repair put on the state nets, gets its
+       own gate, so those delays stay in the paths.
+   * - 2 sg13g2_dlygate4sd3_1
+     - between the ``scan_en`` pad and the enable's first buffer
+
+The new flop follows, on its scan chain, the nearest scan flop of ``dll_tx``
+that leads a chain of the fewest flops through one hold buffer, and drives
+that hold buffer. Its clock, reset and scan enable come from the nets of those
+trees nearest ``link_state[2]`` that have fewer than eight loads, since the
+fanout limit of 8 holds on every one of them. One cell of the next state taps
+the output register's load term on its slowest path, which had 0.11 ns of
+setup slack, so it stands beside that net's driver. Placed like the others, by
+the centre of the cells it connects to, it put 57 fF on that net, and the path
+missed setup by 0.25 ns. The no-clear net, routed again to reach that tap,
+then broke the cumulative antenna ratio at the tap's input (317 against 200),
+so a diode stands on it nearby. Each new cell takes the place of a run of abutting
+fillers of exactly its width, as in release 1.2, and the delay chain is placed
+from its end, beside the enable's first buffer.
+
+The three changes lie far apart (the host band, ``dll_tx`` and the west pads),
+and eco/fct/fct_route.py holds every wire in the box around the nets that it
+routes. eco/fix/Makefile therefore routes each region on its own with that
+script, one after the other, each from the last one's database, with the same
+retries. ``make fix`` runs the ECO, its GDS and the synthesis of the patched
+copy into build/fix, and ``make fix-views`` writes its views. The level
+``spfi_chip_eco_fix`` judges it and holds it to release 1.2 in a [frozen]
+table.
+
 GDS
 ---
 
@@ -614,11 +685,13 @@ The place stage fails when any of these occurs, after writing its database as
 * a scan chain changes tree between two clocks that have no bounded crossing.
 
 The repair sees ``scan_en`` free, or it leaves the enable's net of several
-thousand loads unbuffered as a constant, but its own paths are false there,
-since every sign-off mode holds it constant. Timed against clk_core after the
-trees, the enable read 3.4 ns short of setup and of hold, and repair spent
-minutes and hundreds of delay cells on it. The reports hold it at 0, as the
-functional mode does.
+thousand loads unbuffered as a constant, but its own paths are false there.
+The flow reads them under the functional constraints, against clk_core at
+8.333 ns, where the enable read 3.4 ns short of setup and of hold after the
+trees, and repair spent minutes and hundreds of delay cells on it. The reports
+hold it at 0, as the functional mode does. The enable's change between shift
+and capture is timed in the capture mode of release 1.3, at the tester's 40 ns,
+and its ECO delays the enable (Functional ECO, release 1.3).
 
 ``make -C flow check`` holds the placed database (or the one named by
 ``CHECK_DB``) to these targets and fails on any miss:

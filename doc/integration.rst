@@ -7,24 +7,28 @@ north-east corner of the core. Its behaviour at the ports and registers is in
 the interface specification, and its plan, floorplan and budgets are in the
 specification. These notes are for the team that delivers the PHY, for the
 package and board, and for test. Every figure names the run that measured it,
-as the table of runs lists them. The design handed over is release 1.2, which
-adds the ``fct_owed`` flag to ``dll_tx`` as a functional ECO on release 1.1's
-routed database (runs/eco_fct.rst). Release 1.1 is a metal-only antenna repair
+as the table of runs lists them. The design handed over is release 1.3, which
+repairs the host-in skid count, the link restart handshake and the scan
+enable's timing as a functional ECO on release 1.2's routed database
+(runs/eco_fix.rst). Release 1.2 adds the ``fct_owed`` flag to ``dll_tx`` as a
+functional ECO on release 1.1's routed database (runs/eco_fct.rst). Release 1.1 is a metal-only antenna repair
 of four nets on release 1.0's routed database (runs/eco_antenna.rst). The
 figures below name the eighth pass's runs, which the clean rebuild of release
 1.0 (commit 7689899, run ``release_7689899``) repeated to the bit. The
 sign-off and own checks of each later release (runs ``signoff_eco`` and
-``eco_checks``, ``signoff_fct`` and ``fct_checks``) measured them again on its
-database, and where release 1.2 gave other values runs/eco_fct.rst lists
-them. The chip is not signed off: sign-off ends OPEN on every release, on the
+``eco_checks``, ``signoff_fct`` and ``fct_checks``, ``signoff_fix`` and
+``fix_checks``) measured them again on its database, and where releases 1.2 and
+1.3 gave other values runs/eco_fct.rst and runs/eco_fix.rst list them. The chip is not signed off: sign-off ends OPEN on every release, on the
 items of runs/release_1_0.rst, one of which, the Activ density over the PHY,
 needs the PHY's own layout.
 
 Hand-off views
 --------------
 
-``make fct-views`` writes the views of release 1.2's database
-(``build/fct/7_eco.odb``) into ``build/fct/views``, ``make eco-views`` those of
+``make fix-views`` writes the views of release 1.3's database
+(``build/fix/7_eco.odb``) into ``build/fix/views``, with the release's
+constraints, ``make fct-views`` those of release 1.2's (``build/fct/7_eco.odb``)
+into ``build/fct/views``, ``make eco-views`` those of
 release 1.1's (``build/eco/7_eco.odb``) into ``build/eco/views``, and ``make
 views`` those of release 1.0's (``build/flow/7_eco.odb``) into
 ``build/views``, beside the PHY abstract that the flow builds there. The
@@ -107,7 +111,7 @@ south row's order hold.
    * - I/O supply pair on the west edge
      - 2
 
-The list below was made from release 1.2's database (run ``fct_views``), and
+The list below was made from release 1.3's database (run ``fix_views``), and
 it equals the one of run ``pass8`` pad for pad.
 
 .. include:: pad_list.rst
@@ -437,22 +441,24 @@ chains shift in on ``hin_data[7:0]`` and out on ``hout_data[7:0]`` at up to
 25 MHz, and with ``scan_en`` low the chip captures. The tester holds ``rst_n``
 high while it shifts.
 
-Each chain holds 1022 flops, but for chain 0, which holds 1023 since release
-1.2 added ``fct_owed`` to it. 1000 random bits shift through every chain from
-its input pad to its output pad in simulation (runs ``pass8`` and
-``fct_checks``). A chain that
-passes from one clock domain's tree to another has a lockup latch.
+Chains 0 and 1 hold 1023 flops, since release 1.2 added ``fct_owed`` to chain
+0 and release 1.3 ``request_turn`` to chain 1, and the other six hold 1022.
+1000 random bits shift through every chain from its input pad to its output
+pad in simulation (run ``fix_checks``). A chain that passes from one clock
+domain's tree to another has a lockup latch.
 
 The test-mode constraints assume this tester timing about the rising edge of
-``clk_core`` at 40 ns. Setup and hold are met under it in both test modes at
-every corner (run ``signoff_pass8``).
+``clk_core`` at 40 ns. The capture mode times ``scan_en`` as one of these
+inputs, so its change between shift and capture is checked at every scan flop
+and clock gate. Setup and hold are met under it in both test modes at every
+corner (run ``signoff_fix``).
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - tester timing
-   * - inputs, scan inputs among them
+   * - inputs, ``scan_en`` and the scan inputs among them
      - change between 2 ns and 10 ns after the rising edge
    * - ``hout_data``, ``hout_valid``, ``hin_ready``, ``irq``
      - strobed from 30 ns to the next rising edge

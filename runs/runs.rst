@@ -480,3 +480,48 @@ six-thread runs of the same inputs.
      - none at global route
      - AFil.g2 5 windows over the PHY; LVS 27 of 27 on all three levels
      - 999,450 (release 1.2, sign-off's cell area)
+   * - rebuild_fix (releases 1.0 to 1.2 from an empty result folder on a new machine: release 1.0 at twelve threads, the ECOs at four)
+     - 36eda5a's flow, eco/ and eco/fct
+     - releases 1.0, 1.1 and 1.2: GDS and release 1.0's views; ``7_eco.odb`` of each equal to ``release_47b8e39``'s (runs/eco_fix.rst)
+     - not signed off again
+     - not recorded
+     - not signed off again
+     - none at global route
+     - not run
+     - not run
+   * - scan_enable_start (eco/fix/scan_enable_timing.tcl on release 1.0's ``7_eco.odb`` with sign-off's extraction and release 1.3's capture constraints)
+     - 4c3b561
+     - timing of the 8561 endpoints from ``scan_en`` at three corners (runs/eco_fix.rst, Scan enable)
+     - 6.148 (capture, slow, from ``scan_en``)
+     - not recorded
+     - -0.158 (capture, slow, 3 endpoints); 0.543 typical; 0.924 fast
+     - not run
+     - not run
+     - not run
+   * - signoff_fix_first (the first ECO on release 1.2's database, 13 cells, whole sign-off of ``spfi_chip_eco_fix``)
+     - 4c3b561
+     - ECO, GDS, every check; SIGNOFF FAIL on ``equiv`` (``request_turn``'s next state) and ``electrical`` (three pins at fanout 9) (runs/eco_fix.rst, ECO)
+     - met in every mode and corner (sign-off)
+     - not recorded
+     - met in every mode and corner, capture mode with ``scan_en`` timed
+     - not run (the ECO's routes)
+     - AFil.g2 5 windows over the PHY; LVS 27 of 27
+     - not recorded
+   * - signoff_fix_second (the second ECO, 16 cells, whole sign-off)
+     - ab13005's scripts before the load tap moved
+     - ECO, GDS, every check; SIGNOFF FAIL on ``slack`` and on ``equiv``, ``size`` and ``gatesim``, which found no synthesized netlist in that result folder (runs/eco_fix.rst, ECO)
+     - -0.245 (func, slow, ``lanes_aligned`` to ``queue_count[2]``)
+     - 2 endpoints, -0.269
+     - met in every mode and corner
+     - not run (the ECO's routes)
+     - AFil.g2 5 windows over the PHY; LVS 27 of 27
+     - not recorded
+   * - signoff_fix (release 1.3's ECO ``eco_fix`` on release 1.2's database, 17 cells, whole sign-off of ``spfi_chip_eco_fix`` ``--record -j 11``; strict check ``strict_fix``, own checks ``fix_checks``, views ``fix_views``, ``scan_en`` timing ``scan_enable_fix``)
+     - the release 1.3 commit (README, Releases)
+     - ECO, GDS, every check; SIGNOFF OPEN on release 1.0's rows of signoff/pending; frozen 11 of 11, 16 cells added as sign-off counts them, none removed, resized or moved, 39 nets rerouted; equiv 6 of 6; strict antenna check and every own check pass (runs/eco_fix.rst)
+     - met in every mode and corner (sign-off, setup slack 0.107)
+     - not recorded
+     - met in every mode and corner (sign-off, 0.014); ``scan_en`` in capture 0.926 at the slow corner
+     - not run (release 1.2's routes and the ECO's)
+     - AFil.g2 5 windows over the PHY; LVS 27 of 27
+     - 999,660 (sign-off's cell area)

@@ -18,16 +18,16 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["u_core.u_dll_tx.request_turn_sg13g2_dfrbpq_1_Q"]
 reason = "the new request_turn register is a sink of the clk_core leaf clknet_5_20_0_clk_core_core_regs (6 sinks before, 7 after); the clock tree's cells and other sinks stay. The ECO's cells take the place of fillers, which placement does not count as start cells"
 
-# The change needs 16 cells (eco/fix/fix_host.tcl, fix_link.tcl and
+# The change needs 17 cells (eco/fix/fix_host.tcl, fix_link.tcl and
 # fix_scan.tcl): two inverters around pad_valid_q, the request_turn flop with
-# two gates for its turn and five for its next state, four gates for the
-# restart word's view of the state, and two delay cells ahead of the scan
-# enable's tree. Its nets are the 32 that are new or gain or lose a pin, and
-# 11 whose Metal1 or Metal2 lay over a new cell where the cell replaced
-# fillers, which the router moved.
+# two gates for its turn, five for its next state and an antenna diode, four
+# gates for the restart word's view of the state, and two delay cells ahead of
+# the scan enable's tree. Its nets are the 32 that are new or gain or lose a
+# pin, and 7 whose Metal1 or Metal2 lay over a new cell where the cell
+# replaced fillers, which the router moved.
 [[goal]]
 figure = "cells_added"
-max = 16
+max = 17
 
 [[goal]]
 figure = "cells_removed"
@@ -43,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 43
+max = 39
 
 # Modes, timed with this release's constraints: release 1.0's with the patch
 # that times scan_en as a tester input in the capture mode
