@@ -343,9 +343,10 @@ the proofs and the sign-off configuration.
 Release 1.3
 -----------
 
-These faults were found in release 1.2, and the last two in the plan of its
-repair, by working cases through the specification, the RTL, the constraints
-and the sign-off configuration, and through the message model.
+G1, G2 and G4 were found in release 1.2, G3 in its message model and G5 in
+the plan of the repair, by working cases through the specification, the RTL,
+the constraints and the sign-off configuration, and through the message
+model.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +411,9 @@ and the sign-off configuration, and through the message model.
        end's next request, so it can go between answer and run several times
        in one restart and raise the far-end restart interrupt again.
      - low
-     - None. Every such clear comes before the far end's first FCT, so no
-       frame and no credit is lost, and ``IRQ_STATUS`` bit 8 stays set
-       however often it is raised.
-     - the message model's invariants over the states where an end does so
+     - None. Every such clear comes before the far end's first FCT, since
+       words are never reordered, so no frame and no credit is lost, and
+       ``IRQ_STATUS`` bit 8 stays set however often it is raised.
+     - the message model's invariants over the states where an end does so,
+       with one word on the link each way. A stale request behind frame words
+       on a longer link is argued from word order alone.

@@ -41,7 +41,7 @@ table fails (two threads, CPUs 12 and 13)::
 
 The end of rumur's trace is the mirror case: A's link reset, B's link reset,
 B's first request reaches A before any of A's, and A goes to answer with its
-own request open. A invariant run on a scratch copy reached the main case in
+own request open. An invariant run on a scratch copy reached the main case in
 12 rules. With the request in every other answer word (``request_turn``,
 modelled bit for bit) the model passes::
 

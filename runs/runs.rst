@@ -517,7 +517,7 @@ six-thread runs of the same inputs.
      - AFil.g2 5 windows over the PHY; LVS 27 of 27
      - not recorded
    * - signoff_fix (release 1.3's ECO ``eco_fix`` on release 1.2's database, 17 cells, whole sign-off of ``spfi_chip_eco_fix`` ``--record -j 11``; strict check ``strict_fix``, own checks ``fix_checks``, views ``fix_views``, ``scan_en`` timing ``scan_enable_fix``)
-     - the release 1.3 commit (README, Releases)
+     - e1fc88f (ECO of ab13005)
      - ECO, GDS, every check; SIGNOFF OPEN on release 1.0's rows of signoff/pending; frozen 11 of 11, 16 cells added as sign-off counts them, none removed, resized or moved, 39 nets rerouted; equiv 6 of 6; strict antenna check and every own check pass (runs/eco_fix.rst)
      - met in every mode and corner (sign-off, setup slack 0.107)
      - not recorded

@@ -25,8 +25,8 @@ capture no mode timed (design review items G1 to G5). Releases 1.0 to 1.2 stay
 as they were, and make rebuilds them to the bit (run `rebuild_fix`). The chip
 is **not signed off**: only a SIGNOFF PASS signs it off, and every release
 ends SIGNOFF OPEN on release 1.0's items. The figures below are release
-1.3's, from runs on the ECO and configuration of the release 1.3 commit
-(Releases). `make signoff` has not yet run from a clean checkout of release
+1.3's, from runs on the ECO of commit ab13005 and the configuration of the
+release commit e1fc88f. `make signoff` has not yet run from a clean checkout of release
 1.3.
 
 ## Targets and results
@@ -118,7 +118,7 @@ runs/release_1_0.rst gives each item's reason.
 | 1.0 | 7689899 | eighth pass on the frozen RTL | SIGNOFF OPEN (also `rebuild_fct`) | runs/make_signoff_7689899.rst |
 | 1.1 | 343303f | antenna ECO on release 1.0 | SIGNOFF OPEN on both levels (`signoff_eco`, `release_343303f`, `rebuild_fct`) | runs/eco_antenna.rst, runs/make_signoff_343303f.rst |
 | 1.2 | 47b8e39 (ECO of 19d4d5b) | FCT take ECO on release 1.1 | SIGNOFF OPEN on release 1.0's rows (`signoff_fct`, `release_47b8e39`) | runs/eco_fct.rst, runs/make_signoff_47b8e39.rst |
-| 1.3 | the commit that adds this row | skid count, restart request and scan enable ECO on release 1.2 | SIGNOFF OPEN on release 1.0's rows (`signoff_fix`) | runs/eco_fix.rst |
+| 1.3 | e1fc88f (ECO of ab13005) | skid count, restart request and scan enable ECO on release 1.2 | SIGNOFF OPEN on release 1.0's rows (`signoff_fix`) | runs/eco_fix.rst |
 
 ## CI
 
