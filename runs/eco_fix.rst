@@ -270,6 +270,51 @@ check ran on the ECO's GDS (run ``strict_fix``, 24 minutes on CPU 11)::
    antenna_strict: deck ran to its end in 1452 s on build/checks_fix3/antenna_strict/antenna_strict.lyrdb
    antenna_strict: PASS, no marker
 
+Neighbour timing
+----------------
+
+eco/neighbour_slack.py compared ``signoff_fix``'s extraction with a
+parasitics-only run of release 1.2's level on its rebuilt database, with
+release 1.3's constraints for both (run ``fix_neighbours``)::
+
+   python3 eco/neighbour_slack.py --before build/signoff/spfi_chip_eco_fct --after build/signoff/spfi_chip_eco_fix --out build/fix3/neighbours --constraints build/fix/src/constraints --jobs 5
+
+   neighbour_slack: 1985 nets changed capacitance at the slow corner, 16 new nets
+   neighbour_slack: worst after the ECO, setup 0.1113 ns, hold 0.0141 ns
+   neighbour_slack: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - capacitance (fF)
+     - worst setup, before and after (ns)
+     - worst hold, before and after (ns)
+   * - the load term's second net (``link_tx_valid`` decode)
+     - -1.3
+     - 0.1146, 0.1113
+     - not the worst
+   * - ``request_turn`` (new register's output)
+     - 50.6
+     - new, 3.577
+     - new, 0.098 (capture, fast)
+   * - ``pad_valid_q``
+     - -16.7
+     - 2.497, 2.423
+     - 0.257, 0.329 (capture, fast)
+   * - ``pad_valid_q_set_d_out`` (the pad register's new input)
+     - 27.6
+     - new, 1.337
+     - new, 0.665 (capture, slow)
+   * - ``scan_enable_delayed`` and the chain's inner net
+     - 0.3, 1.8
+     - new, 4.876 (capture, slow)
+     - new, 0.926 (capture, slow)
+
+No check through a changed or new net misses. The worst hold, 0.0141 ns, is
+release 1.2's shift and capture path, on a net whose capacitance moved by
+7 aF.
+
 Views
 -----
 

@@ -525,3 +525,12 @@ six-thread runs of the same inputs.
      - not run (release 1.2's routes and the ECO's)
      - AFil.g2 5 windows over the PHY; LVS 27 of 27
      - 999,660 (sign-off's cell area)
+   * - fix_neighbours (eco/neighbour_slack.py, release 1.2's extraction against ``signoff_fix``'s, release 1.3's constraints)
+     - 5c9e94c
+     - every net whose capacitance changed (1985) and the 16 new ones, in three modes at the slow and fast corners; PASS (runs/eco_fix.rst, Neighbour timing)
+     - 0.1113 (func, slow, the load term's path; 0.1146 before)
+     - not recorded
+     - 0.0141 (release 1.2's test-mode path)
+     - not run
+     - not run
+     - not run
