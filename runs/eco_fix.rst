@@ -325,6 +325,13 @@ fast corner. The pad list holds the same 86 pads as release 1.2's, and
 doc/pad_list.rst was written again from this database, differing only in its
 header.
 
+CI
+--
+
+``.ci/run`` on a clean clone of e1fc88f with an empty HOME passed all 13
+steps in 771 s, release 1.3's lock, design, bench, coverage, mutants and early
+sign-off among them.
+
 Not checked
 -----------
 

@@ -129,7 +129,9 @@ releases 1.0 to 1.2, and early sign-off of release 1.1 on the placed database
 and of release 1.3 on its synthesized netlist. The bench, coverage and mutants
 of releases 1.0 to 1.2, the flow past placement, the ECOs, the whole
 sign-offs, the proofs of releases 1.2 and 1.3 and the own checks run only in
-`make signoff`, and release 1.0's proofs (`make formal`) in neither.
+`make signoff`, and release 1.0's proofs (`make formal`) in neither. A
+rehearsal on a clean clone of e1fc88f with an empty HOME passed its 13 steps
+in 13 minutes.
 
 ## Tools
 
